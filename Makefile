@@ -1,0 +1,33 @@
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+CONFIG := signoff/rpt_tracker.toml
+JOBS ?= 8
+
+design_list = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
+RTL_FILES := $(call design_list,d["files"])
+BENCH_FILES := $(call design_list,d["bench"]["files"])
+SIM_MODELS := sim/fakeram_256x128.sv sim/fakeregfile_128x64.sv sim/ICGx1_ASAP7_75t_R.sv
+
+.PHONY: all bench debug model ci signoff lint
+
+all: bench
+
+# RTL BENCH
+bench:
+	signoff run $(CONFIG) --only design,bench --out build/signoff-bench
+
+# Quick build for debugging one run by hand: build/debug/Vrpt_tracker_tb +test=NAME
+debug: $(RTL_FILES) $(BENCH_FILES) $(SIM_MODELS)
+	mkdir -p build/debug
+	verilator --binary --timing -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style --top-module rpt_tracker_tb \
+	  -Mdir build/debug/obj $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) -o ../Vrpt_tracker_tb
+
+lint:
+	verilator --lint-only -Wall --top-module rpt_tracker $(RTL_FILES) $(SIM_MODELS)
+
+# MODELS
+model:
+	model/run.sh
+
+include flow/flow.mk

@@ -1,0 +1,159 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each item below is a fault that they showed with a
+failing case. No requirement was eased, and the plan was fixed with these
+changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The watermark rode the valid-gated request stations. After reset,
+       forward SYNs arrive before any return traffic, so the groups keep the
+       reset value of the return watermark and no SYN ever issues. Under load
+       most requests wait about three cycles, which breaks the latency bound.
+     - Serious
+     - A separate narrow watermark bus per direction, ungated, with the
+       request bus's stages. It carries the current port time when the input
+       buffer is empty.
+     - ``+test=forward_only``, ``+test=latency`` with the other stream idle
+   * - R2
+     - Edges 0 to 9 were counted as 9 cycles. They are ten register stages,
+       so the result came after 10 cycles with no spare and any added stage
+       made it 11.
+     - Serious
+     - Latency is defined as register stages port to port. The result station
+       was removed in favour of a direct hop, which gives 9 stages and one
+       spare.
+     - ``+test=latency`` (FIGURE uncontended_latency_cycles), routed slack of
+       the result hops in the bus plan
+   * - R3
+     - The scanner read two buckets of an idle bank while a request was in its
+       station. Both write-backs fell in the cycles in which the request
+       wanted to read, and its result came after 11 or 12 cycles.
+     - Serious
+     - A request read always wins. The scanner's new bucket waits in the write
+       register, forwarded to reads, until a cycle with no read, and is
+       dropped when a request rewrites the bucket first.
+     - ``+test=latency`` with AGE_PERIOD = 1, ``+test=aging``
+   * - R4
+     - A forward request waiting on a bank write and a later one to another
+       bank of the same group issue in one cycle. Two credits meet one pulse
+       and two results meet one result bus, so a credit or a result is lost.
+     - Serious
+     - A group issues at most one request per direction per cycle.
+     - RTL assertions in ``rpt_group`` (one issue per direction per cycle,
+       credit bounds), ``+test=stalls``
+   * - R5
+     - The upstream is not on ``rst_n`` and keeps its credits through a core
+       reset. The ingress then sends eight more, so the 8-entry buffer
+       overflows later, and descriptors sent during the reset vanish.
+     - Serious
+     - Ready level outputs, low until the core is initialized and configured.
+       While ready is low valid is ignored and the upstream clears its
+       credits.
+     - ``+test=core_reset``
+   * - R6
+     - An APB write to a core register starts its handshake, then ``rst_n``
+       falls. PREADY stays low for the whole reset, and on release the write
+       takes effect with OKAY.
+     - Serious
+     - The synchronized core reset flag ends a waiting access with PSLVERR and
+       no effect. The core takes a new request only after it has seen the
+       request line low since its reset.
+     - ``+test=apb_vs_core_reset``
+   * - R7
+     - After a core reset alone, or with ``presetn`` released first, the core
+       uses the default aging period while APB reads back the programmed one.
+     - Serious
+     - At the end of either reset the APB side sends every register to the
+       core, and ready stays low until they have arrived.
+     - ``+test=core_reset``, ``+test=apb_reset``
+   * - R8
+     - A core reset zeroes the counts, but the selector is not told and keeps
+       the old counts.
+     - Serious
+     - After the sweep and before ready rises, the stream sends one clear
+       word.
+     - ``+test=core_reset``
+   * - R9
+     - At one open or close per cycle the stream is busy every cycle, so
+       evictions that waited for a free slot never go out and dead entries
+       fill the table.
+     - Minor
+     - The counter pipelines apply every event and mark the backend dirty.
+       The stream sends the current count of one dirty backend a cycle.
+     - ``+test=aging``
+   * - R10
+     - The kit's models of both macros OR a write into the stored word, and
+       the 128x64 model has the wrong ports. Closed entries and decremented
+       counts never clear in simulation.
+     - Minor
+     - Our own models with the LEF pins that overwrite on a write.
+     - Four-state reset simulation, the bench on the netlist in sign-off
+   * - R11
+     - At Q = 5 a delayed issue with five launches to one group stalls about
+       once in 1e4 launches, and the lost launch is never made up.
+     - Minor
+     - Q is planned at 8 and set by the throughput run, with the cell count
+       taken at that depth.
+     - ``+test=workload`` at each candidate Q
+   * - R12
+     - The bank's Liberty clock energy gives 3.4 mW per bank with a
+       free-running clock, above the 1.6 mW estimate that sign-off adds.
+     - Minor
+     - Every bank clock is gated by its own ICG, and the mesh is sized for the
+       Liberty power at the workload's activity plus the estimates.
+     - Sign-off power and ir checks on the workload
+   * - R13
+     - The port-register skew bar was read as 30 ps.
+     - Minor
+     - None needed. The bar is the larger of 5% of the period and 30 ps
+       (41.7 ps), and the plan aims at 30 ps.
+     - Sign-off timing clocks check
+
+Later review
+------------
+
+A later change to the counter unit and the start-up sequence got the same
+review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - When the active backends share parity, every event goes to one counter
+       macro, whose read port the stream also needs. At one event a cycle the
+       events or the stream starve.
+     - Serious
+     - A merged read-modify-write with a delta per lane, and a guaranteed
+       share of the read port for the stream.
+     - ``+test=even_backends``
+   * - L2
+     - A server SYN-ACK could insert a connection with a backend that no
+       selector chose.
+     - Serious
+     - Only a forward SYN with ACK clear inserts. A return descriptor never
+       inserts, and its new and full bits are 0.
+     - ``+test=ordering``
+   * - L3
+     - A core reset during an APB statistic read could return cleared data
+       without PSLVERR.
+     - Serious
+     - The core-side read data register is not reset and is loaded only when
+       a new request is taken.
+     - ``+test=apb_vs_core_reset``
