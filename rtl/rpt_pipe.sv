@@ -10,11 +10,16 @@ module rpt_pipe #(
   output logic [WIDTH-1:0] out_data
 );
 
-  logic [WIDTH-1:0] stage [STAGES+1];
+  logic [WIDTH-1:0] stage [STAGES];
 
-  assign stage[0] = in_data;
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      stage[0] <= RESET_VALUE;
+    else
+      stage[0] <= in_data;
+  end
 
-  for (genvar s = 1; s <= STAGES; s++) begin : gen_stage
+  for (genvar s = 1; s < STAGES; s++) begin : gen_stage
     always_ff @(posedge clk) begin
       if (!rst_n)
         stage[s] <= RESET_VALUE;
@@ -23,6 +28,6 @@ module rpt_pipe #(
     end
   end
 
-  assign out_data = stage[STAGES];
+  assign out_data = stage[STAGES-1];
 
 endmodule

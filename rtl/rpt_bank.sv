@@ -1,0 +1,357 @@
+// Flow bank: read-compare-write pipeline on one bucket memory, with forwarding, aging scanner and init sweep.
+module rpt_bank
+  import rpt_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_en,
+
+  // REQUEST READ
+  output logic ready,                             // no request write in this cycle
+  input  logic fwd_issue,
+  input  logic ret_issue,
+  input  logic [BUCKET_BITS-1:0] fwd_bucket,
+  input  logic [BUCKET_BITS-1:0] ret_bucket,
+
+  // ISSUED REQUESTS, ONE CYCLE AFTER THE READ
+  input  logic [SIGNATURE_BITS-1:0] fwd_signature,
+  input  request_op_t fwd_op,
+  input  logic [BACKEND_BITS-1:0] fwd_backend,
+  input  logic [SIGNATURE_BITS-1:0] ret_signature,
+  input  request_op_t ret_op,
+  input  logic [BACKEND_BITS-1:0] ret_backend,
+
+  // RESULT
+  output logic fwd_result_valid,
+  output logic ret_result_valid,
+  output logic result_hit,
+  output logic result_new,
+  output logic result_full,
+  output logic result_closed,
+  output logic [BACKEND_BITS-1:0] result_backend,
+  output logic result_event,                      // insert, reopen or close
+
+  // AGING
+  input  logic age_tick,
+  output logic evict_valid,
+  output logic [BACKEND_BITS-1:0] evict_backend,
+  input  logic evict_take
+);
+
+  // STATE
+  logic sweeping;
+  logic [BUCKET_BITS-1:0] pointer;                // sweep and scanner position
+  logic due;                                      // scanner may visit the bucket at pointer
+  logic request_write;                            // write register holds a request update, written now
+  logic scan_hold;                                // write register holds a scanner update, not yet written
+  bucket_t write_bucket;
+  logic [BUCKET_BITS-1:0] write_address;
+  logic compare_fwd;
+  logic compare_ret;
+  logic compare_scan;
+  logic [BUCKET_BITS-1:0] compare_address;
+  logic [WAYS-1:0] evict_mask;
+  logic evict_committed;
+  logic [WAYS-1:0][BACKEND_BITS-1:0] evict_backends;
+
+  // PORT SCHEDULE
+  logic issue;
+  logic scan_read;
+  logic hold_write;
+  logic access;
+  logic write;
+  logic [BUCKET_BITS-1:0] idle_address;
+  logic [BUCKET_BITS-1:0] address;
+  bucket_t read_data;
+
+  assign ready = !request_write;
+  assign issue = fwd_issue | ret_issue;
+
+  // A request read always wins, so the scanner and its held write only take cycles without one.
+  assign scan_read = due & !sweeping & !request_write & !scan_hold & !compare_scan & (evict_mask == '0) & !issue;
+  assign hold_write = scan_hold & !issue;
+  assign write = sweeping | request_write | hold_write;
+  assign access = issue | write | scan_read;
+
+  assign idle_address = (request_write | scan_hold) ? write_address : pointer;
+  assign address = ({BUCKET_BITS{fwd_issue}} & fwd_bucket)
+                 | ({BUCKET_BITS{ret_issue}} & ret_bucket)
+                 | ({BUCKET_BITS{!issue}} & idle_address);
+
+  rpt_bank_ram u_sram (
+    .clk(clk),
+    .test_en(test_en),
+    .access(access),
+    .write(write),
+    .address(address),
+    .write_data(write_bucket),
+    .read_data(read_data)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      compare_fwd <= 1'b0;
+      compare_ret <= 1'b0;
+      compare_scan <= 1'b0;
+    end else begin
+      compare_fwd <= fwd_issue;
+      compare_ret <= ret_issue;
+      compare_scan <= scan_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    compare_address <= address;
+  end
+
+  // FORWARDING
+  logic compare_request;
+  logic pending_match;
+  logic forward;
+  logic use_write;
+  logic use_read;
+  bucket_t bucket;
+
+  assign compare_request = compare_fwd | compare_ret;
+  assign pending_match = (request_write | scan_hold) & (write_address == compare_address);
+
+  // With no compare the write register feeds itself, which keeps a held scanner update. The sweep
+  // selects neither source, so the write register clears and every sweep write stores zero. This
+  // needs two reset cycles before the first sweep write, which the reset synchronizer gives.
+  assign forward = pending_match | !(compare_request | compare_scan);
+  assign use_write = forward & !sweeping;
+  assign use_read = !forward & !sweeping;
+  assign bucket = ({$bits(bucket_t){use_write}} & write_bucket) | ({$bits(bucket_t){use_read}} & read_data);
+
+  // REQUEST IN COMPARE
+  logic [SIGNATURE_BITS-1:0] signature;
+  request_op_t op;
+  logic [BACKEND_BITS-1:0] backend;
+
+  assign signature = ({SIGNATURE_BITS{compare_fwd}} & fwd_signature) | ({SIGNATURE_BITS{compare_ret}} & ret_signature);
+  assign op = request_op_t'(({2{compare_fwd}} & fwd_op) | ({2{compare_ret}} & ret_op));
+  assign backend = ({BACKEND_BITS{compare_fwd}} & fwd_backend) | ({BACKEND_BITS{compare_ret}} & ret_backend);
+
+  // WAY COMPARE
+  logic [WAYS-1:0] occupied;
+  logic [WAYS-1:0] idle_way;
+  logic [WAYS-1:0] match;
+  logic [WAYS-1:0] first_free;
+  entry_state_t hit_state;
+  logic [BACKEND_BITS-1:0] hit_backend;
+
+  for (genvar w = 0; w < WAYS; w++) begin : gen_way
+    assign occupied[w] = bucket[w].state != STATE_FREE;
+    assign idle_way[w] = bucket[w].state == STATE_IDLE;
+    assign match[w] = compare_request & occupied[w] & (bucket[w].signature == signature);
+  end
+
+  always_comb begin
+    hit_state = STATE_FREE;
+    hit_backend = '0;
+    for (int w = 0; w < WAYS; w++) begin
+      hit_state = entry_state_t'(hit_state | ({2{match[w]}} & bucket[w].state));
+      hit_backend = hit_backend | ({BACKEND_BITS{match[w]}} & bucket[w].backend);
+    end
+  end
+
+  always_comb begin
+    logic before_occupied;
+    before_occupied = 1'b1;
+    for (int w = 0; w < WAYS; w++) begin
+      first_free[w] = !occupied[w] & before_occupied;
+      before_occupied = before_occupied & occupied[w];
+    end
+  end
+
+  // DECISION
+  logic is_open;
+  logic is_close;
+  logic hit;
+  logic hit_live;
+  logic hit_idle;
+  logic hit_closing;
+  logic [WAYS-1:0] insert;
+  logic full;
+  logic closing;
+  logic reopening;
+  logic request_changes;
+  logic request_event;
+  entry_state_t match_state;
+
+  assign is_open = op == OP_OPEN;
+  assign is_close = op == OP_CLOSE;
+  assign hit = |match;
+  assign hit_live = hit & ((hit_state == STATE_ACTIVE) | (hit_state == STATE_IDLE));
+  assign hit_idle = hit & (hit_state == STATE_IDLE);
+  assign hit_closing = hit & (hit_state == STATE_CLOSING);
+  assign insert = {WAYS{compare_request & is_open & !hit}} & first_free;
+  assign full = is_open & !hit & (&occupied);
+  assign closing = is_close & hit_live;
+  assign reopening = is_open & hit_closing;
+  assign request_changes = (|insert) | closing | reopening | (!is_close & hit_idle);
+  assign request_event = (|insert) | closing | reopening;
+
+  always_comb begin
+    if (is_close)
+      match_state = STATE_CLOSING;
+    else if (is_open | hit_idle)
+      match_state = STATE_ACTIVE;
+    else
+      match_state = hit_state;
+  end
+
+  // NEW BUCKET
+  logic scan_change;
+  bucket_t next_bucket;
+
+  assign scan_change = compare_scan & (|occupied);
+
+  for (genvar w = 0; w < WAYS; w++) begin : gen_next
+    entry_t entry;
+
+    always_comb begin
+      entry = bucket[w];
+      if (insert[w]) begin
+        entry.state = STATE_ACTIVE;
+        entry.backend = backend;
+        entry.signature = signature;
+      end else if (match[w]) begin
+        entry.state = match_state;
+      end else if (compare_scan) begin
+        if (entry.state == STATE_ACTIVE)
+          entry.state = STATE_IDLE;
+        else
+          entry.state = STATE_FREE;
+      end
+    end
+
+    assign next_bucket[w] = entry;
+  end
+
+  always_ff @(posedge clk) begin
+    write_bucket <= next_bucket;
+  end
+
+  always_ff @(posedge clk) begin
+    if (compare_request | compare_scan)
+      write_address <= compare_address;
+  end
+
+  // SCANNER VISIT
+  // A held update is dropped when a request writes its bucket first, because that write carries the
+  // forwarded update. A request to another bucket takes the write register and cancels the visit,
+  // which is then made again.
+  logic scan_commit;
+  logic scan_cancel;
+
+  assign scan_commit = (compare_scan & !scan_change)
+                     | hold_write
+                     | (scan_hold & compare_request & pending_match & request_changes);
+  assign scan_cancel = scan_hold & !hold_write & compare_request & !pending_match;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_write <= 1'b0;
+      scan_hold <= 1'b0;
+    end else begin
+      request_write <= request_changes;
+      if (compare_scan)
+        scan_hold <= scan_change;
+      else
+        scan_hold <= scan_hold & !hold_write & (!compare_request | (pending_match & !request_changes));
+    end
+  end
+
+  // INIT SWEEP AND SCAN POSITION
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sweeping <= 1'b1;
+      pointer <= '0;
+      due <= 1'b0;
+    end else begin
+      if (&pointer)
+        sweeping <= 1'b0;
+      if (sweeping | scan_commit)
+        pointer <= pointer + 1'b1;
+      due <= age_tick | (due & !scan_commit);
+    end
+  end
+
+  // EVICTIONS
+  logic [WAYS-1:0] evict_lowest;
+
+  assign evict_lowest = evict_mask & (~evict_mask + 1'b1);
+  assign evict_valid = evict_committed & (|evict_mask);
+
+  always_comb begin
+    evict_backend = '0;
+    for (int w = 0; w < WAYS; w++)
+      evict_backend = evict_backend | ({BACKEND_BITS{evict_lowest[w]}} & evict_backends[w]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      evict_mask <= '0;
+      evict_committed <= 1'b0;
+    end else begin
+      if (compare_scan)
+        evict_mask <= idle_way;
+      else if (scan_cancel)
+        evict_mask <= '0;
+      else if (evict_take)
+        evict_mask <= evict_mask & ~evict_lowest;
+      if (compare_scan)
+        evict_committed <= 1'b0;
+      else if (scan_commit)
+        evict_committed <= 1'b1;
+    end
+  end
+
+  logic evict_clk;
+
+  rpt_clock_gate u_evict_gate (
+    .clk(clk),
+    .enable(compare_scan),
+    .test_en(test_en),
+    .gated_clk(evict_clk)
+  );
+
+  for (genvar w = 0; w < WAYS; w++) begin : gen_evict
+    always_ff @(posedge evict_clk) begin
+      evict_backends[w] <= bucket[w].backend;
+    end
+  end
+
+  // RESULT
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fwd_result_valid <= 1'b0;
+      ret_result_valid <= 1'b0;
+      result_event <= 1'b0;
+    end else begin
+      fwd_result_valid <= compare_fwd;
+      ret_result_valid <= compare_ret;
+      result_event <= request_event;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    result_closed <= closing;
+    result_full <= full;
+    result_new <= |insert;
+    result_hit <= hit;
+    result_backend <= hit ? hit_backend : backend;
+  end
+
+`ifndef SYNTHESIS
+  // CHECKS
+  always @(posedge clk) begin
+    if (rst_n) begin
+      a_sweep_idle: assert (!(sweeping && issue))
+        else $error("request read during the init sweep");
+    end
+  end
+`endif
+
+endmodule
