@@ -13,30 +13,73 @@
     "rtl/rpt_bank.sv",
     "rtl/rpt_group.sv",
     "rtl/rpt_egress.sv",
+    "rtl/rpt_counters_fifo.sv",
+    "rtl/rpt_counters_pipeline.sv",
+    "rtl/rpt_counters_stream.sv",
     "rtl/rpt_counters.sv",
     "rtl/rpt_init.sv",
+    "rtl/rpt_regs_sync.sv",
+    "rtl/rpt_regs_apb.sv",
+    "rtl/rpt_regs_core.sv",
     "rtl/rpt_regs.sv",
     "rtl/rpt_tracker.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.8333, "target_ns": 0.8333},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.8333,
+      "target_ns": 0.8333
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "rpt_tracker_tb",
-    "files": ["tb/rpt_ref_pkg.sv", "tb/rpt_tracker_tb.sv"],
+    "files": [
+      "tb/rpt_ref_pkg.sv",
+      "tb/rpt_tracker_tb.sv"
+    ],
     "inc": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/rpt_ref_pkg.sv",
-  "macros": ["fakeram_256x128", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_glookups_per_s", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_glookups_per_s",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

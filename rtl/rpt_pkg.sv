@@ -4,15 +4,12 @@ package rpt_pkg;
   // SIZES
   localparam int GROUPS = 4;
   localparam int BANKS_PER_GROUP = 4;
-  localparam int BANKS = GROUPS * BANKS_PER_GROUP;
   localparam int WAYS = 4;
   localparam int BUCKET_BITS = 8;
   localparam int SIGNATURE_BITS = 20;
   localparam int BACKEND_BITS = 10;
-  localparam int BACKENDS = 1 << BACKEND_BITS;
   localparam int TAG_BITS = 16;
   localparam int TIME_BITS = 10;
-  localparam int COUNT_BITS = 16;
   localparam int KEY_BITS = 98;
   localparam int DESCRIPTOR_BITS = 128;
   localparam int INPUT_DEPTH = 8;
@@ -36,8 +33,6 @@ package rpt_pkg;
   localparam int TAG_LSB = 112;
 
   localparam logic [1:0] CLASS_TCP = 2'd0;
-  localparam logic [1:0] CLASS_UDP = 2'd1;
-  localparam logic [1:0] CLASS_OTHER = 2'd2;
 
   // ENTRY
   typedef enum logic [1:0] {
@@ -88,7 +83,6 @@ package rpt_pkg;
     logic [BACKEND_BITS-1:0] backend;
   } count_event_t;
 
-  localparam int STREAM_COUNT_LSB = 10;
   localparam int STREAM_CLEAR_BIT = 26;
 
   // REGISTERS
@@ -97,12 +91,6 @@ package rpt_pkg;
   localparam logic [11:0] REG_SCRATCH = 12'h008;
   localparam logic [11:0] REG_AGE_PERIOD = 12'h00C;
   localparam logic [11:0] REG_FWD_LOOKUPS = 12'h010;
-  localparam logic [11:0] REG_FWD_HITS = 12'h014;
-  localparam logic [11:0] REG_FWD_INSERTS = 12'h018;
-  localparam logic [11:0] REG_FWD_FULL = 12'h01C;
-  localparam logic [11:0] REG_RET_LOOKUPS = 12'h020;
-  localparam logic [11:0] REG_RET_HITS = 12'h024;
-  localparam logic [11:0] REG_CLOSES = 12'h028;
   localparam logic [11:0] REG_EVICTIONS = 12'h02C;
 
   localparam logic [31:0] ID_VALUE = 32'h5250_5401;

@@ -104,8 +104,6 @@ module rpt_tracker
   logic fwd_stat_closed;
   logic ret_stat_lookup;
   logic ret_stat_hit;
-  logic ret_stat_new;
-  logic ret_stat_full;
   logic ret_stat_closed;
   logic [2:0] evictions;
   logic [4:0] fwd_stats_west;
@@ -330,8 +328,8 @@ module rpt_tracker
     .slot_release(ret_slot_release),
     .stat_lookup(ret_stat_lookup),
     .stat_hit(ret_stat_hit),
-    .stat_new(ret_stat_new),
-    .stat_full(ret_stat_full),
+    .stat_new(),
+    .stat_full(),
     .stat_closed(ret_stat_closed)
   );
 
