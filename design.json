@@ -58,8 +58,18 @@
     "inc": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=latency",
+      "+test=ordering",
+      "+test=forward_only",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=apb_core_reset",
+      "+test=aging",
+      "+test=counter_stream",
+      "+test=stalls"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "tb/rpt_ref_pkg.sv",

@@ -33,7 +33,8 @@ module rpt_regs_apb
   input  logic response_error
 );
 
-  logic setup;
+  logic start;
+  logic active;
   logic is_id;
   logic is_status;
   logic is_scratch;
@@ -50,7 +51,9 @@ module rpt_regs_apb
   logic [31:0] age_copy;
 
   // DECODE
-  assign setup = apb_psel && !apb_penable;
+  // A transfer starts on PSEL, not on the setup phase alone, so that one whose
+  // setup phase fell inside this side's reset is still answered.
+  assign start = apb_psel && !active;
   assign is_id = apb_paddr[11:2] == REG_ID[11:2];
   assign is_status = apb_paddr[11:2] == REG_STATUS[11:2];
   assign is_scratch = apb_paddr[11:2] == REG_SCRATCH[11:2];
@@ -67,6 +70,7 @@ module rpt_regs_apb
       apb_prdata <= '0;
       apb_pready <= 1'b0;
       apb_pslverr <= 1'b0;
+      active <= 1'b0;
       scratch <= '0;
       age_copy <= AGE_PERIOD_RESET;
       config_previous <= 1'b0;
@@ -83,13 +87,15 @@ module rpt_regs_apb
 
       // TRANSFER END
       if (apb_pready) begin
+        active <= 1'b0;
         apb_pready <= 1'b0;
         apb_pslverr <= 1'b0;
         apb_prdata <= '0;
       end
 
-      // SETUP PHASE
-      if (setup) begin
+      // TRANSFER START
+      if (start) begin
+        active <= 1'b1;
         if (apb_pwrite) begin
           if (is_scratch) begin
             scratch <= apb_pwdata;
