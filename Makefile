@@ -31,3 +31,4 @@ model:
 	model/run.sh
 
 include flow/flow.mk
+include scripts/checks.mk
