@@ -716,10 +716,14 @@ package rpt_ref_pkg;
         check_word(words[0]);
         void'(words.pop_front());
       end
-      // A change that was undone before it was sent owes no word.
+      // A change that was undone before it was sent owes no word. With aging on, the tracker may
+      // have evicted entries that the model still holds, so its count may be lower by those.
       if (now % 64 == 0)
         for (int backend = 0; backend < BACKENDS; backend++) begin
           if (unsent[backend] && count[backend] == last_word[backend])
+            unsent[backend] = 1'b0;
+          if (unsent[backend] && age_period != 0 && last_word[backend] < count[backend]
+              && last_word[backend] >= count[backend] - present[backend])
             unsent[backend] = 1'b0;
           if (unsent[backend] && now - unsent_since[backend] > STREAM_STALENESS) begin
             fail($sformatf("counter stream: backend %0d changed at %0d and not sent by %0d",

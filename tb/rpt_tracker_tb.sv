@@ -56,7 +56,12 @@ module rpt_tracker_tb;
     longint due;
     bit checked;                                 // compare the result with the fields below too
     result_t expected;
+    bit leads;                                   // releases the next follower of the other port
+    int lead_offset;                             // cycles from this descriptor to its follower
+    bit follows;                                 // waits for a leader of the other port
   } offer_t;
+
+  localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
 
   typedef enum int {
     MODE_NONE,
@@ -79,7 +84,6 @@ module rpt_tracker_tb;
   bit ready_last [2];
   int gap_percent [2];
   longint accepted [2];
-  logic [15:0] next_tag;
   offer_t expectations [int];
   bit rogue_valid;
 
@@ -114,6 +118,8 @@ module rpt_tracker_tb;
   logic [9:0] fixed_backend;
   bit forward_idle;
   bit return_idle;
+  localparam int VIPS = 8;
+  logic [31:0] vip_address [VIPS];
 
   // CLOCK GENERATION
   initial begin
@@ -152,12 +158,18 @@ module rpt_tracker_tb;
     return backend;
   endfunction
 
+  // Most flows go to a few VIPs and ports, the rest anywhere, so that every descriptor bit
+  // takes both values in every input-buffer entry.
   function automatic flow_t random_flow();
     flow_t flow;
     flow.client_address = $urandom;
     flow.client_port = 16'($urandom);
-    flow.service_address = 32'h0a00_0000 | ($urandom % 8);
-    flow.service_port = ($urandom % 2 != 0) ? 16'd443 : 16'd80;
+    flow.service_address = ($urandom % 4 != 0) ? vip_address[$urandom % VIPS] : $urandom;
+    case ($urandom % 4)
+      0: flow.service_port = 16'($urandom);
+      1: flow.service_port = 16'd80;
+      default: flow.service_port = 16'd443;
+    endcase
     flow.class_code = CLASS_TCP;
     flow.backend = pick_backend();
     return flow;
@@ -228,6 +240,9 @@ module rpt_tracker_tb;
     item.descriptor = descriptor;
     item.due = due;
     item.checked = 1'b0;
+    item.leads = 1'b0;
+    item.lead_offset = 0;
+    item.follows = 1'b0;
     offers[direction].push_back(item);
   endfunction
 
@@ -244,7 +259,29 @@ module rpt_tracker_tb;
     item.expected.closed = closed;
     item.expected.backend = backend;
     item.expected.tag = '0;
+    item.leads = 1'b0;
+    item.lead_offset = 0;
+    item.follows = 1'b0;
     offers[direction].push_back(item);
+  endfunction
+
+  // The last offer of the follower's port waits until the last offer of the other port has gone,
+  // and then goes offset cycles later. The forward port is driven first in a cycle, so an offset
+  // of 0 needs a forward leader.
+  function automatic void link_last_offers(input int leader, input int offset);
+    offers[leader][$].leads = 1'b1;
+    offers[leader][$].lead_offset = offset;
+    offers[1 - leader][$].follows = 1'b1;
+    offers[1 - leader][$].due = NEVER;
+  endfunction
+
+  function automatic void release_follower(input int direction, input int offset);
+    foreach (offers[direction][index])
+      if (offers[direction][index].follows) begin
+        offers[direction][index].follows = 1'b0;
+        offers[direction][index].due = cycle + offset;
+        return;
+      end
   endfunction
 
   // TRAFFIC GENERATION
@@ -415,12 +452,12 @@ module rpt_tracker_tb;
 
   // UPSTREAM MODEL
   // The upstream is registered: it acts on ready and credit one cycle after they appear.
+  // Tags are drawn at random, so that every tag bit toggles in every run.
   function automatic logic [15:0] take_tag();
     logic [15:0] tag;
-    while (model.tag_busy(next_tag) || expectations.exists(int'(next_tag)) || expectations.exists(int'(next_tag) | 65536))
-      next_tag++;
-    tag = next_tag;
-    next_tag++;
+    do
+      tag = 16'($urandom);
+    while (model.tag_busy(tag) || expectations.exists(int'(tag)) || expectations.exists(int'(tag) | 65536));
     return tag;
   endfunction
 
@@ -469,6 +506,8 @@ module rpt_tracker_tb;
       data = with_tag(item.descriptor, tag);
       valid = 1'b1;
       credits[direction]--;
+      if (item.leads)
+        release_follower(1 - direction, item.lead_offset);
       if (ready_now) begin
         model.accept(cycle, direction, data);
         accepted[direction]++;
@@ -916,13 +955,48 @@ module rpt_tracker_tb;
     finish_run();
   endtask
 
+  // A forward open waits at its ingress, because its group's forward queue is full of writes to
+  // another bank, while a close of the same flow reaches the return port in the same cycle or
+  // one cycle apart. The burst length moves the first held descriptor, so over a range of lengths
+  // the open is the oldest one held and the forward watermark equals its stamp.
+  task automatic held_forward_case(input int group, input int burst, input int offset);
+    flow_t filler;
+    flow_t flow;
+    int busy_bank;
+    int bank;
+    busy_bank = 4 * group + $urandom % 4;
+    do
+      bank = 4 * group + $urandom % 4;
+    while (bank == busy_bank);
+    do
+      filler = flow_in_bank(busy_bank);
+    while (model.buckets[flow_slot(filler)].size() != 0);
+    do
+      flow = flow_in_bank(bank);
+    while (model.buckets[flow_slot(flow)].size() != 0);
+
+    for (int index = 0; index < burst; index++)
+      offer(0, forward_descriptor(filler, index % 2 == 0 ? FLAG_SYN : FLAG_FIN | FLAG_ACK), 0);
+    if (offset >= 0) begin
+      offer_checked(0, forward_descriptor(flow, FLAG_SYN), 0, 0, 1, 0, 0, flow.backend);
+      offer_checked(1, return_descriptor(flow, FLAG_FIN | FLAG_ACK), 0, 1, 0, 0, 1, flow.backend);
+      link_last_offers(0, offset);
+    end
+    else begin
+      offer_checked(1, return_descriptor(flow, FLAG_FIN | FLAG_ACK), 0, 0, 0, 0, 0, 10'd0);
+      offer_checked(0, forward_descriptor(flow, FLAG_SYN), 0, 0, 1, 0, 0, flow.backend);
+      link_last_offers(1, -offset);
+    end
+    wait_quiet(400);
+  endtask
+
   // Directed cases on one bucket, each with its own expected result besides the model's
   task automatic test_ordering();
     flow_t flow [8];
     flow_t other;
     int slot;
     longint now;
-    watchdog_cycles = 20000;
+    watchdog_cycles = 40000;
     check_register_map();
     program_age_period(0);
     slot = $urandom % 4096;
@@ -1030,20 +1104,34 @@ module rpt_tracker_tb;
     offer_checked(1, return_descriptor(other, FLAG_FIN), 0, 1, 0, 0, 0, other.backend);
     wait_quiet(200);
 
-    // hammer on one bucket and a neighbour bank
-    hammer_flows.delete();
-    for (int index = 0; index < 5; index++)
-      hammer_flows.push_back(flow[index]);
-    hammer_flows.push_back(flow_in_slot(slot ^ 1));
-    hammer_flows.push_back(flow_in_slot(slot ^ 256));
-    traffic_mode = MODE_HAMMER;
-    wait_cycles(1500);
-    gap_percent[0] = 30;
-    gap_percent[1] = 30;
-    wait_cycles(1000);
-    stop_traffic();
-    gap_percent[0] = 0;
-    gap_percent[1] = 0;
+    // forward held at the ingress against a return of the same flow, in every group
+    for (int group = 0; group < 4; group++)
+      for (int burst = 2; burst <= 16; burst++)
+        for (int offset = -1; offset <= 1; offset++)
+          held_forward_case(group, burst, offset);
+
+    // In every group, a hammer on one bucket, a neighbour bucket and a neighbour bank, with both
+    // request queues full.
+    for (int group = 0; group < 4; group++) begin
+      if (group != slot / 1024) begin
+        slot = 1024 * group + $urandom % 1024;
+        for (int index = 0; index < 5; index++)
+          flow[index] = flow_in_slot(slot);
+      end
+      hammer_flows.delete();
+      for (int index = 0; index < 5; index++)
+        hammer_flows.push_back(flow[index]);
+      hammer_flows.push_back(flow_in_slot(slot ^ 1));
+      hammer_flows.push_back(flow_in_slot(slot ^ 256));
+      traffic_mode = MODE_HAMMER;
+      wait_cycles(700);
+      gap_percent[0] = 30;
+      gap_percent[1] = 30;
+      wait_cycles(400);
+      stop_traffic();
+      gap_percent[0] = 0;
+      gap_percent[1] = 0;
+    end
     finish_run();
   endtask
 
@@ -1068,7 +1156,8 @@ module rpt_tracker_tb;
   task automatic test_core_reset();
     logic [31:0] data;
     bit slave_error;
-    watchdog_cycles = 30000;
+    int slot;
+    watchdog_cycles = 40000;
     expect_write(ADDRESS_SCRATCH, 32'h0bad_cafe, 1'b0);
     program_age_period(3);
     mixed_traffic(30, 5, 12, 12, 2000);
@@ -1097,6 +1186,30 @@ module rpt_tracker_tb;
     wait_cycles(1500);
     stop_traffic();
     check_statistics(1'b0);
+
+    // A reset while one group issues in both directions every cycle, so that its credit pulses
+    // are in flight, then both request queues of that group full. A pulse that outlived the reset
+    // would let an ingress send one request more than the group can hold. The requests before the
+    // reset are misses, which write nothing, and the two directions use different banks, so none
+    // of them waits.
+    for (int group = 0; group < 4; group++) begin
+      for (int index = 0; index < 400; index++) begin
+        offer(0, forward_descriptor(flow_in_bank(4 * group + index % 2), FLAG_ACK), 0);
+        offer(1, return_descriptor(flow_in_bank(4 * group + 2 + index % 2), FLAG_ACK), 0);
+      end
+      wait_cycles(100 + $urandom % 8);
+      core_reset(20);
+      wait_ready(3000);
+      wait_quiet(2000);
+      slot = 1024 * group + $urandom % 1024;
+      hammer_flows.delete();
+      for (int index = 0; index < 5; index++)
+        hammer_flows.push_back(flow_in_slot(slot));
+      hammer_flows.push_back(flow_in_slot(slot ^ 256));
+      traffic_mode = MODE_HAMMER;
+      wait_cycles(400);
+      stop_traffic();
+    end
 
     // the scanner must run at the programmed period after the reset
     mixed_traffic(60, 0, 10, 10, 2000);
@@ -1255,6 +1368,25 @@ module rpt_tracker_tb;
     wait_cycles(6000);
     check_statistic_in_traffic(0);
     stop_traffic();
+
+    // One group at a time: fill its banks with aging off, let one round of visits make the
+    // entries IDLE, then run traffic on the group while the next round evicts them, so that
+    // requests a few cycles apart meet visits that evict.
+    for (int group = 0; group < 4; group++) begin
+      program_age_period(0);
+      group_filter = group;
+      for (int index = 0; index < 600; index++)
+        offer(0, forward_descriptor(new_flow(), FLAG_SYN), 0);
+      wait_quiet(2000);
+      program_age_period(1);
+      wait_cycles(400);
+      live.delete();
+      mixed_traffic(50, 10, 20, 20, 600);
+      wait_cycles(700);
+      stop_traffic();
+      group_filter = -1;
+    end
+
     model.strict_aging = 1'b1;
     wait_cycles(3 * 256 + 700);
     model.collect_all();
@@ -1268,9 +1400,59 @@ module rpt_tracker_tb;
     finish_run();
   endtask
 
+  // Bursts of opens and closes on the four backends of one counter word (same backend[9:3] and
+  // backend[0]) in each macro. The two macros share the stream, so a word waits to be sent while
+  // it is written again. Once the burst has drained, the last word of each backend must equal its
+  // count.
+  task automatic counter_word_burst();
+    int length;
+    int index;
+    int waited;
+    bit settled;
+    logic [9:0] backends [8];
+    flow_t flow;
+    flow_t opened [$];
+    for (int macro = 0; macro < 2; macro++) begin
+      int word;
+      word = $urandom % 128;
+      for (int lane = 0; lane < 4; lane++)
+        backends[4 * macro + lane] = 10'(8 * word + 2 * lane + macro);
+    end
+    length = 8 + $urandom % 32;
+    for (int step = 0; step < length; step++) begin
+      flow = random_flow();
+      flow.backend = backends[$urandom % 8];
+      offer(0, forward_descriptor(flow, FLAG_SYN), 0);
+      opened.push_back(flow);
+      if (opened.size() > 2 && $urandom % 3 != 0) begin
+        index = $urandom % (opened.size() - 2);
+        flow = opened[index];
+        opened.delete(index);
+        offer(1, return_descriptor(flow, close_flags()), 0);
+      end
+    end
+    wait_quiet(2000);
+
+    waited = 0;
+    do begin
+      settled = 1'b1;
+      foreach (backends[lane])
+        if (model.last_word[backends[lane]] != model.count[backends[lane]])
+          settled = 1'b0;
+      if (!settled)
+        @(negedge clk);
+      waited++;
+    end while (!settled && waited < int'(STREAM_STALENESS));
+    if (!settled)
+      foreach (backends[lane])
+        if (model.last_word[backends[lane]] != model.count[backends[lane]])
+          fail($sformatf("counter stream: last word of backend %0d is %0d %0d cycles after a burst, model count %0d",
+                         backends[lane], model.last_word[backends[lane]], waited, model.count[backends[lane]]));
+  endtask
+
   // Every counter event goes to the even backends, which share one counter macro.
   task automatic test_counter_stream();
-    watchdog_cycles = 30000;
+    watchdog_cycles = 45000;
     program_age_period(0);
     backend_choice = 2;
     fixed_backend = 10'd2;
@@ -1281,6 +1463,8 @@ module rpt_tracker_tb;
     wait_cycles(4000);
     stop_traffic();
     backend_choice = 0;
+    for (int round = 0; round < 60; round++)
+      counter_word_burst();
     finish_run();
   endtask
 
@@ -1362,7 +1546,8 @@ module rpt_tracker_tb;
       gap_percent[direction] = 0;
       accepted[direction] = 0;
     end
-    next_tag = 16'($urandom);
+    foreach (vip_address[index])
+      vip_address[index] = $urandom;
     rogue_valid = 1'b0;
     measuring = 1'b0;
     core_resetting = 1'b0;
