@@ -1,0 +1,80 @@
+# CLOCKS
+create_clock -name clk -period 833.3 [get_ports clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 25 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Functional mode: scan_en is held low, so every scan flop takes its functional input and every clock
+# gate follows its own enable. The scan enable tree is timed in shift mode.
+set_case_analysis 0 [get_ports scan_en]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
+set_load 5 [all_outputs]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM macros come with a typical view only, so their delays carry twice the margin.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
+
+# Port budgets count from the mean arrival of each clock at its registers.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set apb [at_mean_arrival pclk]
+
+# FORWARD DESCRIPTORS AND RESULTS
+set_input_delay {*}$core -max 330 [get_ports {fwd_in_valid fwd_in_data[*]}]
+set_input_delay {*}$core -min 0 [get_ports {fwd_in_valid fwd_in_data[*]}]
+set_output_delay {*}$core -max 375 [get_ports {fwd_in_credit fwd_in_ready fwd_res_valid fwd_res_data[*]}]
+set_output_delay {*}$core -min 0 [get_ports {fwd_in_credit fwd_in_ready fwd_res_valid fwd_res_data[*]}]
+
+# RETURN DESCRIPTORS AND STATUS
+set_input_delay {*}$core -max 330 [get_ports {ret_in_valid ret_in_data[*]}]
+set_input_delay {*}$core -min 0 [get_ports {ret_in_valid ret_in_data[*]}]
+set_output_delay {*}$core -max 300 [get_ports {ret_in_credit ret_in_ready ret_sts_valid ret_sts_data[*]}]
+set_output_delay {*}$core -min 0 [get_ports {ret_in_credit ret_in_ready ret_sts_valid ret_sts_data[*]}]
+
+# COUNTER STREAM
+set_output_delay {*}$core -max 455 [get_ports {cnt_valid cnt_data[*]}]
+set_output_delay {*}$core -min 0 [get_ports {cnt_valid cnt_data[*]}]
+
+# APB
+set_input_delay {*}$apb -max 5000 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_input_delay {*}$apb -min 0 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_output_delay {*}$apb -max 5000 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_output_delay {*}$apb -min 0 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+
+# SCAN
+set scan_budget [expr {0.5 * 833.3}]
+set_input_delay {*}$core -max $scan_budget [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$core -max $scan_budget [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+
+# RESETS
+# rst_n and presetn are asynchronous and reach only their two-flop synchronizers. Each gets a zero input
+# delay on its own clock so that the synchronizer is a constrained endpoint, and is bounded to one period
+# of that clock with no hold check.
+set_input_delay {*}$core 0 [get_ports rst_n]
+set_input_delay {*}$apb 0 [get_ports presetn]
+set_max_delay 833.3 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
+set_false_path -hold -from [get_ports presetn]
+
+# CLOCK CROSSINGS
+# clk and pclk are asynchronous. Every path between them ends in a synchronizer or in a register that the
+# handshake holds stable, so it is bounded to one core cycle to keep the crossing latency known, and has no hold check.
+set_max_delay 833.3 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay 833.3 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

@@ -1,0 +1,63 @@
+# CLOCKS
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 25 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Shift mode: every scan flop takes its scan input and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
+set_load 5 [all_outputs]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM macros come with a typical view only, so their delays carry twice the margin.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
+
+# Port budgets count from the mean arrival of each clock at its registers.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set apb [at_mean_arrival pclk]
+set half [expr {0.5 * 10000}]
+
+# CORE DOMAIN PORTS
+set core_inputs [get_ports {fwd_in_valid fwd_in_data[*] ret_in_valid ret_in_data[*] scan_en scan_in[*]}]
+set core_outputs [get_ports {fwd_in_credit fwd_in_ready fwd_res_valid fwd_res_data[*] ret_in_credit ret_in_ready ret_sts_valid ret_sts_data[*] cnt_valid cnt_data[*] scan_out[*]}]
+set_input_delay {*}$core -max $half $core_inputs
+set_input_delay {*}$core -min 0 $core_inputs
+set_output_delay {*}$core -max $half $core_outputs
+set_output_delay {*}$core -min 0 $core_outputs
+
+# APB
+set_input_delay {*}$apb -max $half [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_input_delay {*}$apb -min 0 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_output_delay {*}$apb -max $half [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_output_delay {*}$apb -min 0 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+
+# RESETS
+# rst_n and presetn stay asynchronous in shift and reach only their synchronizers. Each gets a zero input
+# delay on its own clock so that the synchronizer is a constrained endpoint, and keeps a bound of one
+# shift period with no hold check.
+set_input_delay {*}$core 0 [get_ports rst_n]
+set_input_delay {*}$apb 0 [get_ports presetn]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_false_path -hold -from [get_ports {rst_n presetn}]
+
+# CLOCK CROSSINGS
+# The two shift clocks come from separate tester pins and each chain stays in one domain, so the
+# functional paths between the domains keep a bound of one shift period and have no hold check.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

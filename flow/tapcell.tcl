@@ -1,0 +1,8 @@
+# Rows stop 2 um short of every macro, and each row piece starts and ends with a tap, so the short
+# rows in the bank channels and beside the counter macros keep their well ties.
+tapcell \
+  -distance 25 \
+  -tapcell_master $::env(TAP_CELL_NAME) \
+  -endcap_master $::env(TAP_CELL_NAME) \
+  -halo_width_x $::env(MACRO_ROWS_HALO_X) \
+  -halo_width_y $::env(MACRO_ROWS_HALO_Y)
