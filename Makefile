@@ -9,7 +9,7 @@ RTL_FILES := $(call design_list,d["files"])
 BENCH_FILES := $(call design_list,d["bench"]["files"])
 SIM_MODELS := sim/fakeram_256x128.sv sim/fakeregfile_128x64.sv sim/ICGx1_ASAP7_75t_R.sv
 
-.PHONY: all bench debug model ci signoff lint
+.PHONY: all bench debug model ci ci-function ci-flow ci-early signoff lint
 
 all: bench
 
@@ -31,4 +31,19 @@ model:
 	model/run.sh
 
 include flow/flow.mk
+
+# CI
+# Function checks and the flow through placement run side by side; the early sign-off then reads the placed database.
+ci:
+	$(MAKE) -j2 ci-function ci-flow
+	$(MAKE) ci-early
+	@echo "ci: 3 passed, 0 failed"
+
+ci-function:
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 5 --out build/signoff-ci-function
+
+ci-flow: flow-ci
+
+ci-early:
+	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff-ci-early
 include scripts/checks.mk

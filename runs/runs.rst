@@ -1,0 +1,30 @@
+Runs
+====
+
+One row per flow run that decided something. Slack is at the slow corner
+(SS, 0.63 V, 100 C) with 5% derates and 25 ps setup uncertainty; hold is at
+the fast corner with 8 ps. Areas are standard cells plus macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold WNS (ps)
+     - GRT overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - place-1
+     - d52540a
+     - detailed placement
+     - -384
+     - -703
+     - +15.5 (ideal clocks)
+     - not routed
+     - not run
+     - 34,129 (synthesis)
+     - `place_1.rst`
