@@ -1,0 +1,64 @@
+#!/bin/bash
+set -u
+
+model_dir=$(cd "$(dirname "$0")" && pwd)
+build_dir=$model_dir/../build/model
+time_limit=300
+mkdir -p "$build_dir"
+
+# Generate, compile and check one model; fail on an error, a timeout or a missing summary.
+check() {
+  local name=$1
+  local source=$2
+  local log=$build_dir/$name.log
+
+  rumur --threads 2 --value-type int32_t --output "$build_dir/$name.c" "$source" || return 1
+  cc -O2 -mcx16 -o "$build_dir/$name" "$build_dir/$name.c" -lpthread || return 1
+
+  local start=$SECONDS
+  timeout "$time_limit" "$build_dir/$name" > "$log" 2>&1
+  local status=$?
+  local states
+  states=$(grep -oE '[0-9]+ states' "$log" | tail -n 1)
+
+  if [ "$status" -eq 124 ]; then
+    echo "FAIL $name: no result within $time_limit s ($log)"
+    return 1
+  fi
+  if [ "$status" -ne 0 ] || ! grep -q 'No error found' "$log"; then
+    echo "FAIL $name: $(grep -E 'failed|error' "$log" | head -n 1) ($log)"
+    return 1
+  fi
+  echo "PASS $name: $states in $((SECONDS - start)) s"
+}
+
+failures=0
+
+check bank_pipeline "$model_dir/bank_pipeline.m" || failures=$((failures + 1))
+
+# Exact port time at one bank: order, wrap of the stamps, bounded wait
+check ordering "$model_dir/ordering.m" || failures=$((failures + 1))
+
+# Order-preserving time, three descriptors in flight per direction:
+# two groups of one bank, then one group of two banks
+sed -e 's/^  GROUPS: .*/  GROUPS: 2;/' \
+    -e 's/^  BANKS: .*/  BANKS: 2;/' \
+    -e 's/^  TRAFFIC_LIMIT: .*/  TRAFFIC_LIMIT: 3;/' \
+    -e 's/^  AGE_LIMIT: .*/  AGE_LIMIT: 40;/' \
+    -e 's/^  EXACT_TIME: .*/  EXACT_TIME: false;/' \
+    "$model_dir/ordering.m" > "$build_dir/ordering_groups.m"
+check ordering_groups "$build_dir/ordering_groups.m" || failures=$((failures + 1))
+
+sed -e 's/^  BANKS_PER_GROUP: .*/  BANKS_PER_GROUP: 2;/' \
+    -e 's/^  BANKS: .*/  BANKS: 2;/' \
+    -e 's/^  TRAFFIC_LIMIT: .*/  TRAFFIC_LIMIT: 3;/' \
+    -e 's/^  AGE_LIMIT: .*/  AGE_LIMIT: 40;/' \
+    -e 's/^  EXACT_TIME: .*/  EXACT_TIME: false;/' \
+    "$model_dir/ordering.m" > "$build_dir/ordering_banks.m"
+check ordering_banks "$build_dir/ordering_banks.m" || failures=$((failures + 1))
+
+if [ "$failures" -ne 0 ]; then
+  echo "$failures model(s) failed"
+  exit 1
+fi
+echo "all models passed"
