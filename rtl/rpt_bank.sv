@@ -1,4 +1,4 @@
-// Flow bank: read-compare-write pipeline on one bucket memory, with forwarding, aging scanner and init sweep.
+// Flow bank: issue register and read-compare-write pipeline on one bucket memory, with forwarding, aging scanner and init sweep.
 module rpt_bank
   import rpt_pkg::*;
 (
@@ -6,14 +6,12 @@ module rpt_bank
   input  logic rst_n,
   input  logic test_en,
 
-  // REQUEST READ
-  output logic ready,                             // no request write in this cycle
+  // REQUEST ISSUE
   input  logic fwd_issue,
   input  logic ret_issue,
-  input  logic [BUCKET_BITS-1:0] fwd_bucket,
-  input  logic [BUCKET_BITS-1:0] ret_bucket,
+  input  logic [BUCKET_BITS-1:0] request_bucket,
 
-  // ISSUED REQUESTS, ONE CYCLE AFTER THE READ
+  // ISSUED REQUESTS, IN THE COMPARE CYCLE
   input  logic [SIGNATURE_BITS-1:0] fwd_signature,
   input  request_op_t fwd_op,
   input  logic [BACKEND_BITS-1:0] fwd_backend,
@@ -38,25 +36,52 @@ module rpt_bank
   input  logic evict_take
 );
 
+  // ISSUE REGISTER
+  // The group's issue decision is registered beside the macro, so that the SRAM pins are driven from
+  // registers through one mux.
+  logic issue_fwd;
+  logic issue_ret;
+  logic [BUCKET_BITS-1:0] issue_bucket;
+  logic issue;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_fwd <= 1'b0;
+      issue_ret <= 1'b0;
+    end else begin
+      issue_fwd <= fwd_issue;
+      issue_ret <= ret_issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    issue_bucket <= request_bucket;
+  end
+
+  assign issue = issue_fwd | issue_ret;
+
   // STATE
   logic sweeping;
   logic [BUCKET_BITS-1:0] pointer;                // sweep and scanner position
   logic due;                                      // scanner may visit the bucket at pointer
-  logic request_write;                            // write register holds a request update, written now
+  logic last_tick;                                // age tick of the last cycle
+  logic request_write;                            // write register holds a request update, not yet written
   logic scan_hold;                                // write register holds a scanner update, not yet written
+  logic hold_compared;                            // last compare read the held scanner update
   bucket_t write_bucket;
   logic [BUCKET_BITS-1:0] write_address;
   logic compare_fwd;
   logic compare_ret;
   logic compare_scan;
+  logic compare_request;
   logic [BUCKET_BITS-1:0] compare_address;
   logic [WAYS-1:0] evict_mask;
   logic evict_committed;
   logic [WAYS-1:0][BACKEND_BITS-1:0] evict_backends;
 
   // PORT SCHEDULE
-  logic issue;
   logic scan_read;
+  logic request_write_now;
   logic hold_write;
   logic access;
   logic write;
@@ -64,19 +89,17 @@ module rpt_bank
   logic [BUCKET_BITS-1:0] address;
   bucket_t read_data;
 
-  assign ready = !request_write;
-  assign issue = fwd_issue | ret_issue;
-
-  // A request read always wins, so the scanner and its held write only take cycles without one.
-  assign scan_read = due & !sweeping & !request_write & !scan_hold & !compare_scan & (evict_mask == '0) & !issue;
+  // A request read always wins, so a request update, the scanner and its held write only take cycles
+  // without one. The scanner reads only when its compare cannot meet a request update.
+  assign scan_read = due & !sweeping & !request_write & !scan_hold & !compare_request & !compare_scan
+                   & (evict_mask == '0) & !issue;
+  assign request_write_now = request_write & !issue;
   assign hold_write = scan_hold & !issue;
-  assign write = sweeping | request_write | hold_write;
+  assign write = sweeping | request_write_now | hold_write;
   assign access = issue | write | scan_read;
 
   assign idle_address = (request_write | scan_hold) ? write_address : pointer;
-  assign address = ({BUCKET_BITS{fwd_issue}} & fwd_bucket)
-                 | ({BUCKET_BITS{ret_issue}} & ret_bucket)
-                 | ({BUCKET_BITS{!issue}} & idle_address);
+  assign address = issue ? issue_bucket : idle_address;
 
   rpt_bank_ram u_sram (
     .clk(clk),
@@ -94,8 +117,8 @@ module rpt_bank
       compare_ret <= 1'b0;
       compare_scan <= 1'b0;
     end else begin
-      compare_fwd <= fwd_issue;
-      compare_ret <= ret_issue;
+      compare_fwd <= issue_fwd;
+      compare_ret <= issue_ret;
       compare_scan <= scan_read;
     end
   end
@@ -105,7 +128,6 @@ module rpt_bank
   end
 
   // FORWARDING
-  logic compare_request;
   logic pending_match;
   logic forward;
   logic use_write;
@@ -140,10 +162,17 @@ module rpt_bank
   entry_state_t hit_state;
   logic [BACKEND_BITS-1:0] hit_backend;
 
+  // The signature is compared with both sources before the forwarding select, to keep the select off
+  // the path from the macro output.
+  logic [WAYS-1:0] read_match;
+  logic [WAYS-1:0] held_match;
+
   for (genvar w = 0; w < WAYS; w++) begin : gen_way
     assign occupied[w] = bucket[w].state != STATE_FREE;
     assign idle_way[w] = bucket[w].state == STATE_IDLE;
-    assign match[w] = compare_request & occupied[w] & (bucket[w].signature == signature);
+    assign read_match[w] = (read_data[w].state != STATE_FREE) & (read_data[w].signature == signature);
+    assign held_match[w] = (write_bucket[w].state != STATE_FREE) & (write_bucket[w].signature == signature);
+    assign match[w] = compare_request & ((use_read & read_match[w]) | (use_write & held_match[w]));
   end
 
   always_comb begin
@@ -238,24 +267,35 @@ module rpt_bank
       write_address <= compare_address;
   end
 
+  // REQUEST UPDATE
+  // A request update waits in the write register while reads take the port. A request that reads its
+  // bucket meanwhile takes the update through the write register, and the group's issue rule keeps
+  // every compare of another bucket away until it is written.
+  logic request_keep;
+
+  assign request_keep = request_write & issue & !compare_scan & (!compare_request | pending_match);
+
   // SCANNER VISIT
   // A held update is dropped when a request writes its bucket first, because that write carries the
-  // forwarded update. A request to another bucket takes the write register and cancels the visit,
-  // which is then made again.
+  // forwarded update. The visit is then counted in the cycle of the request write, which keeps the
+  // compare result off the scanner position. A request to another bucket takes the write register and
+  // cancels the visit, which is then made again.
   logic scan_commit;
   logic scan_cancel;
+  logic scan_superseded;
 
-  assign scan_commit = (compare_scan & !scan_change)
-                     | hold_write
-                     | (scan_hold & compare_request & pending_match & request_changes);
+  assign scan_superseded = hold_compared & request_write;
+  assign scan_commit = (compare_scan & !scan_change) | hold_write | scan_superseded;
   assign scan_cancel = scan_hold & !hold_write & compare_request & !pending_match;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_write <= 1'b0;
       scan_hold <= 1'b0;
+      hold_compared <= 1'b0;
     end else begin
-      request_write <= request_changes;
+      request_write <= request_changes | request_keep;
+      hold_compared <= scan_hold & !hold_write & compare_request & pending_match;
       if (compare_scan)
         scan_hold <= scan_change;
       else
@@ -264,17 +304,21 @@ module rpt_bank
   end
 
   // INIT SWEEP AND SCAN POSITION
+  // A superseded visit is counted one cycle late, so a tick in the cycle before still counts for the
+  // next visit.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sweeping <= 1'b1;
       pointer <= '0;
       due <= 1'b0;
+      last_tick <= 1'b0;
     end else begin
       if (&pointer)
         sweeping <= 1'b0;
       if (sweeping | scan_commit)
         pointer <= pointer + 1'b1;
-      due <= age_tick | (due & !scan_commit);
+      due <= age_tick | (due & !scan_commit) | (scan_superseded & last_tick);
+      last_tick <= age_tick;
     end
   end
 
@@ -350,6 +394,10 @@ module rpt_bank
     if (rst_n) begin
       a_sweep_idle: assert (!(sweeping && issue))
         else $error("request read during the init sweep");
+      a_single_issue: assert (!(fwd_issue && ret_issue))
+        else $error("both directions issued in one cycle");
+      a_update_lost: assert (!(request_write && issue && (compare_scan || (compare_request && !pending_match))))
+        else $error("request update replaced before it was written");
     end
   end
 `endif

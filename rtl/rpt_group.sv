@@ -242,13 +242,21 @@ module rpt_group
     end
   end
 
+  // BANK BLOCKING
+  // A bank writes a request's update in the first cycle after its compare without a read, and must
+  // have written it before the next request's compare ends. A request is therefore not issued to a
+  // bank that took an issue in the last cycle and another one in the two cycles before. The group
+  // tracks this from its own issues.
+  logic [BANKS_PER_GROUP-1:0] bank_reading;       // bank reads a request
+  logic [BANKS_PER_GROUP-1:0] bank_comparing;     // bank compares a request
+  logic [BANKS_PER_GROUP-1:0] bank_blocked;
+
   // ISSUE
-  logic [BANKS_PER_GROUP-1:0] bank_ready;
   logic event_room;
   logic event_drain_room;
   logic [SLOTS-1:0] slot_ready [2];
   logic [BANKS_PER_GROUP-1:0] issue_bank [2];
-  logic [BUCKET_BITS-1:0] issue_bucket [2];
+  logic [BUCKET_BITS-1:0] bank_bucket [BANKS_PER_GROUP];
   logic [1:0] issue;
   logic [1:0] reserve;                            // issue of an open or close
 
@@ -260,7 +268,7 @@ module rpt_group
                          & !(|(slot_same[d][i] & ahead[d][i] & slot_valid[d]))
                          & !(|(cross_waits[d][i] & slot_valid[1-d]))
                          & ((slot_op[d][i] == OP_LOOKUP) | event_room)
-                         & (|(slot_bank[d][i] & bank_ready));
+                         & !(|(slot_bank[d][i] & bank_blocked));
       end
     end
   end
@@ -273,17 +281,35 @@ module rpt_group
     end
   end
 
+  // A bank gets at most one request a cycle, so its bucket is an OR over the slots of both directions.
   always_comb begin
     for (int d = 0; d < 2; d++) begin
       issue_bank[d] = '0;
-      issue_bucket[d] = '0;
       reserve[d] = 1'b0;
       for (int i = 0; i < SLOTS; i++) begin
         issue_bank[d] = issue_bank[d] | ({BANKS_PER_GROUP{grant[d][i]}} & slot_bank[d][i]);
-        issue_bucket[d] = issue_bucket[d] | ({BUCKET_BITS{grant[d][i]}} & slot_bucket[d][i]);
         reserve[d] = reserve[d] | (grant[d][i] & (slot_op[d][i] != OP_LOOKUP));
       end
       issue[d] = |grant[d];
+    end
+    for (int b = 0; b < BANKS_PER_GROUP; b++) begin
+      bank_bucket[b] = '0;
+      for (int d = 0; d < 2; d++) begin
+        for (int i = 0; i < SLOTS; i++)
+          bank_bucket[b] = bank_bucket[b] | ({BUCKET_BITS{grant[d][i] & slot_bank[d][i][b]}} & slot_bucket[d][i]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_reading <= '0;
+      bank_comparing <= '0;
+      bank_blocked <= '0;
+    end else begin
+      bank_reading <= issue_bank[FWD] | issue_bank[RET];
+      bank_comparing <= bank_reading;
+      bank_blocked <= (issue_bank[FWD] | issue_bank[RET]) & (bank_reading | bank_comparing);
     end
   end
 
@@ -298,37 +324,49 @@ module rpt_group
   end
 
   // ISSUED REQUESTS
-  logic [SIGNATURE_BITS-1:0] issue_signature [2];
-  logic [1:0] issue_op [2];
-  logic [BACKEND_BITS-1:0] issue_backend [2];
-  logic [TAG_BITS-1:0] issue_tag [2];
+  // The rest of a request is taken from its slot in the read cycle, by the registered grant. A slot
+  // freed by the issue is written again at the earliest at the end of that cycle.
+  logic [SLOTS-1:0] issued_grant [2];
+  logic [SIGNATURE_BITS-1:0] read_signature [2];
+  logic [1:0] read_op [2];
+  logic [BACKEND_BITS-1:0] read_backend [2];
+  logic [TAG_BITS-1:0] read_tag [2];
   logic [SIGNATURE_BITS-1:0] issued_signature [2];
   request_op_t issued_op [2];
   logic [BACKEND_BITS-1:0] issued_backend [2];
   logic [TAG_BITS-1:0] issued_tag [2];
   logic [TAG_BITS-1:0] result_tag [2];
 
+  always_ff @(posedge clk) begin
+    for (int d = 0; d < 2; d++) begin
+      if (!rst_n)
+        issued_grant[d] <= '0;
+      else
+        issued_grant[d] <= grant[d];
+    end
+  end
+
   always_comb begin
     for (int d = 0; d < 2; d++) begin
-      issue_signature[d] = '0;
-      issue_op[d] = '0;
-      issue_backend[d] = '0;
-      issue_tag[d] = '0;
+      read_signature[d] = '0;
+      read_op[d] = '0;
+      read_backend[d] = '0;
+      read_tag[d] = '0;
       for (int i = 0; i < SLOTS; i++) begin
-        issue_signature[d] = issue_signature[d] | ({SIGNATURE_BITS{grant[d][i]}} & slot_signature[d][i]);
-        issue_op[d] = issue_op[d] | ({2{grant[d][i]}} & slot_op[d][i]);
-        issue_backend[d] = issue_backend[d] | ({BACKEND_BITS{grant[d][i]}} & slot_backend[d][i]);
-        issue_tag[d] = issue_tag[d] | ({TAG_BITS{grant[d][i]}} & slot_tag[d][i]);
+        read_signature[d] = read_signature[d] | ({SIGNATURE_BITS{issued_grant[d][i]}} & slot_signature[d][i]);
+        read_op[d] = read_op[d] | ({2{issued_grant[d][i]}} & slot_op[d][i]);
+        read_backend[d] = read_backend[d] | ({BACKEND_BITS{issued_grant[d][i]}} & slot_backend[d][i]);
+        read_tag[d] = read_tag[d] | ({TAG_BITS{issued_grant[d][i]}} & slot_tag[d][i]);
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int d = 0; d < 2; d++) begin
-      issued_signature[d] <= issue_signature[d];
-      issued_op[d] <= request_op_t'(issue_op[d]);
-      issued_backend[d] <= issue_backend[d];
-      issued_tag[d] <= issue_tag[d];
+      issued_signature[d] <= read_signature[d];
+      issued_op[d] <= request_op_t'(read_op[d]);
+      issued_backend[d] <= read_backend[d];
+      issued_tag[d] <= read_tag[d];
       result_tag[d] <= issued_tag[d];
     end
   end
@@ -352,11 +390,9 @@ module rpt_group
       .clk(clk),
       .rst_n(rst_n),
       .test_en(test_en),
-      .ready(bank_ready[b]),
       .fwd_issue(issue_bank[FWD][b]),
       .ret_issue(issue_bank[RET][b]),
-      .fwd_bucket(issue_bucket[FWD]),
-      .ret_bucket(issue_bucket[RET]),
+      .request_bucket(bank_bucket[b]),
       .fwd_signature(issued_signature[FWD]),
       .fwd_op(issued_op[FWD]),
       .fwd_backend(issued_backend[FWD]),
@@ -420,8 +456,11 @@ module rpt_group
   // EVENT RESERVATION
   // An open or close reserves a queue entry when it issues and gives it back at the result if it
   // made no event. Two free entries are kept for the two directions, so evictions, which wait in
-  // their banks, only enter with a third one free.
+  // their banks, only enter with a third one free. The reservations of the last cycle's issues are
+  // added to the count one cycle late, which keeps the issue decision off the count's adder.
+  logic [EVENT_COUNT_BITS-1:0] event_booked;      // queued plus reserved before the last cycle
   logic [EVENT_COUNT_BITS-1:0] event_committed;   // queued plus reserved
+  logic [1:0] reserve_issue;
   logic [1:0] reserve_read;
   logic [1:0] reserve_result;
   logic [2:0] event_write;
@@ -430,34 +469,82 @@ module rpt_group
   logic drain;
   logic pop;
 
-  assign event_room = event_committed <= EVENT_COUNT_BITS'(EVENT_DEPTH - 2);
-  assign event_drain_room = event_committed <= EVENT_COUNT_BITS'(EVENT_DEPTH - 3);
+  assign event_committed = event_booked + EVENT_COUNT_BITS'(reserve_issue[FWD]) + EVENT_COUNT_BITS'(reserve_issue[RET]);
+
+  // Room flags for the next cycle, prepared for zero, one or two reservations in this cycle
+  logic [EVENT_COUNT_BITS-1:0] booked_next;
+  logic [2:0] room_next;
+  logic [2:0] drain_room_next;
+
+  assign booked_next = event_committed + EVENT_COUNT_BITS'(drain)
+                     - EVENT_COUNT_BITS'(release_entry[FWD]) - EVENT_COUNT_BITS'(release_entry[RET]) - EVENT_COUNT_BITS'(pop);
+
+  for (genvar n = 0; n < 3; n++) begin : gen_room
+    assign room_next[n] = booked_next <= EVENT_COUNT_BITS'(EVENT_DEPTH - 2 - n);
+    assign drain_room_next[n] = booked_next <= EVENT_COUNT_BITS'(EVENT_DEPTH - 3 - n);
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      event_room <= 1'b1;
+      event_drain_room <= 1'b1;
+    end else if (&reserve) begin
+      event_room <= room_next[2];
+      event_drain_room <= drain_room_next[2];
+    end else if (|reserve) begin
+      event_room <= room_next[1];
+      event_drain_room <= drain_room_next[1];
+    end else begin
+      event_room <= room_next[0];
+      event_drain_room <= drain_room_next[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reserve_issue <= '0;
       reserve_read <= '0;
       reserve_result <= '0;
     end else begin
-      reserve_read <= reserve;
+      reserve_issue <= reserve;
+      reserve_read <= reserve_issue;
       reserve_result <= reserve_read;
     end
   end
 
-  assign release_entry = reserve_result & ~event_write[1:0];
+  // An entry that a result did not use is released one cycle after the result, which keeps the bank
+  // result flags off the room flags.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      release_entry <= '0;
+    else
+      release_entry <= reserve_result & ~event_write[1:0];
+  end
 
   // EVICTION DRAIN
+  // The drain works from a registered copy of the banks' eviction flags, cleared for a bank in the
+  // cycle after a take from it. A bank's flag only falls by a take, so the copy never shows an
+  // eviction that the bank no longer holds.
   logic [1:0] evict_turn;
+  logic [BANKS_PER_GROUP-1:0] evict_seen;
   logic [BANKS_PER_GROUP-1:0] evict_pick;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      evict_seen <= '0;
+    else
+      evict_seen <= evict_valid & ~evict_take;
+  end
 
   always_comb begin
     evict_pick = '0;
     for (int offset = BANKS_PER_GROUP - 1; offset >= 0; offset--) begin
-      if (evict_valid[2'(evict_turn + offset)])
+      if (evict_seen[2'(evict_turn + offset)])
         evict_pick = BANKS_PER_GROUP'(1) << 2'(evict_turn + offset);
     end
   end
 
-  assign drain = (|evict_valid) & event_drain_room;
+  assign drain = (|evict_seen) & event_drain_room;
   assign evict_take = {BANKS_PER_GROUP{drain}} & evict_pick;
   assign event_write = {drain, |(bank_ret_valid & bank_event), |(bank_fwd_valid & bank_event)};
 
@@ -529,7 +616,7 @@ module rpt_group
       write_pointer <= '0;
       read_pointer <= '0;
       event_count <= '0;
-      event_committed <= '0;
+      event_booked <= '0;
       event_credits <= EVENT_CREDIT_BITS'(EVENT_CREDITS);
       event_valid <= 1'b0;
       count_event <= '0;
@@ -537,9 +624,7 @@ module rpt_group
       write_pointer <= write_pointer + EVENT_POINTER_BITS'(write_total);
       read_pointer <= read_pointer + EVENT_POINTER_BITS'(pop);
       event_count <= event_count + EVENT_COUNT_BITS'(write_total) - EVENT_COUNT_BITS'(pop);
-      event_committed <= event_committed
-                       + EVENT_COUNT_BITS'(reserve[FWD]) + EVENT_COUNT_BITS'(reserve[RET]) + EVENT_COUNT_BITS'(drain)
-                       - EVENT_COUNT_BITS'(release_entry[FWD]) - EVENT_COUNT_BITS'(release_entry[RET]) - EVENT_COUNT_BITS'(pop);
+      event_booked <= booked_next;
       event_credits <= event_credits - EVENT_CREDIT_BITS'(pop) + EVENT_CREDIT_BITS'(event_credit);
       event_valid <= pop;
       if (pop)
@@ -570,8 +655,8 @@ module rpt_group
         else $error("group %0d: return issued %0d requests in one cycle", GROUP, $countones(grant[RET]));
       a_bank_single_read: assert (!(|(issue_bank[FWD] & issue_bank[RET])))
         else $error("group %0d: both directions issued to bank mask %b", GROUP, issue_bank[FWD] & issue_bank[RET]);
-      a_bank_busy: assert (!(|((issue_bank[FWD] | issue_bank[RET]) & ~bank_ready)))
-        else $error("group %0d: request issued to a bank in its write cycle", GROUP);
+      a_bank_busy: assert (!(|((issue_bank[FWD] | issue_bank[RET]) & bank_blocked)))
+        else $error("group %0d: request issued to a blocked bank", GROUP);
       a_fwd_slot_free: assert (!arrive[FWD] || !(&slot_valid[FWD]))
         else $error("group %0d: forward request arrived with every slot in use", GROUP);
       a_ret_slot_free: assert (!arrive[RET] || !(&slot_valid[RET]))
@@ -582,6 +667,11 @@ module rpt_group
         else $error("group %0d: %0d return credits outstanding", GROUP, ret_outstanding);
       a_event_queue_bound: assert (int'(event_committed) <= EVENT_DEPTH && event_count <= event_committed)
         else $error("group %0d: event queue holds %0d of %0d committed", GROUP, event_count, event_committed);
+      a_event_room: assert (event_room == (event_committed <= EVENT_COUNT_BITS'(EVENT_DEPTH - 2))
+                            && event_drain_room == (event_committed <= EVENT_COUNT_BITS'(EVENT_DEPTH - 3)))
+        else $error("group %0d: event room flags disagree with %0d committed", GROUP, event_committed);
+      a_evict_seen: assert (!(|(evict_seen & ~evict_valid)))
+        else $error("group %0d: eviction flag copy %b ahead of banks %b", GROUP, evict_seen, evict_valid);
       a_event_credit_bound: assert (int'(event_credits) <= EVENT_CREDITS)
         else $error("group %0d: %0d event credits held", GROUP, event_credits);
     end

@@ -945,8 +945,8 @@ module rpt_tracker_tb;
     largest = 0;
     for (int direction = 0; direction < 2; direction++)
       for (int bank = 0; bank < BANKS; bank++) begin
-        if (model.largest_latency[direction][bank] != 9)
-          fail($sformatf("%s latency to bank %0d is %0d cycles, expected 9",
+        if (model.largest_latency[direction][bank] != 10)
+          fail($sformatf("%s latency to bank %0d is %0d cycles, expected 10",
                          direction != 0 ? "return" : "forward", bank, model.largest_latency[direction][bank]));
         if (model.largest_latency[direction][bank] > largest)
           largest = model.largest_latency[direction][bank];
