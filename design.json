@@ -8,6 +8,7 @@
     "rtl/rpt_pipe.sv",
     "rtl/rpt_bank_ram.sv",
     "rtl/rpt_counter_ram.sv",
+    "rtl/rpt_ingress_buffer.sv",
     "rtl/rpt_ingress.sv",
     "rtl/rpt_station.sv",
     "rtl/rpt_bank.sv",

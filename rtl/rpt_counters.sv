@@ -24,13 +24,15 @@ module rpt_counters
 
   logic [GROUPS-1:0] head_valid;
   count_event_t [GROUPS-1:0] head_event;
-  logic [GROUPS-1:0] pop;
+  logic [GROUPS-1:0] accept;
+  logic [GROUPS-1:0] released;
   logic [1:0] sweep_done;
   logic [1:0][GROUPS-1:0] macro_event_valid;
   logic [GROUPS-1:0][6:0] event_word;
   logic [GROUPS-1:0][1:0] event_lane;
   logic [GROUPS-1:0] event_decrement;
   logic [1:0][GROUPS-1:0] event_accept;
+  logic [GROUPS-1:0] eviction_pushed;
   logic [2:0] eviction_count;
 
   logic [1:0] probe_valid;
@@ -59,9 +61,10 @@ module rpt_counters
       .rst_n(rst_n),
       .push(event_valid[g]),
       .push_event(count_event[g]),
-      .pop(pop[g]),
+      .accept(accept[g]),
       .head_valid(head_valid[g]),
-      .head_event(head_event[g])
+      .head_event(head_event[g]),
+      .released(released[g])
     );
 
     assign macro_event_valid[0][g] = head_valid[g] && !head_event[g].backend[0];
@@ -69,22 +72,26 @@ module rpt_counters
     assign event_word[g] = head_event[g].backend[9:3];
     assign event_lane[g] = head_event[g].backend[2:1];
     assign event_decrement[g] = head_event[g].decrement;
-    assign pop[g] = event_accept[0][g] || event_accept[1][g];
+    assign accept[g] = event_accept[0][g] || event_accept[1][g];
   end
 
   // CREDITS AND EVICTION COUNT
+  // Evictions are counted as they arrive, a register stage ahead of the sum.
   always_comb begin
     eviction_count = '0;
     for (int g = 0; g < GROUPS; g++)
-      eviction_count = eviction_count + 3'(pop[g] && head_event[g].evict);
+      eviction_count = eviction_count + 3'(eviction_pushed[g]);
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       event_credit <= '0;
+      eviction_pushed <= '0;
       evictions <= '0;
     end else begin
-      event_credit <= pop;
+      event_credit <= released;
+      for (int g = 0; g < GROUPS; g++)
+        eviction_pushed[g] <= event_valid[g] && count_event[g].evict;
       evictions <= eviction_count;
     end
   end

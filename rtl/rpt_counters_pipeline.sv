@@ -3,7 +3,7 @@ module rpt_counters_pipeline
   import rpt_pkg::*;
 #(
   parameter int SLOTS = 8,
-  parameter int DELTA_BITS = 5                  // a slot lives at most SLOTS + 2 cycles, one event each
+  parameter int DELTA_BITS = 5                  // a slot lives at most SLOTS + 3 cycles, one event each
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -39,7 +39,6 @@ module rpt_counters_pipeline
   output logic [3:0] tap_mask
 );
 
-  localparam int SLOT_BITS = $clog2(SLOTS);
   localparam int SLOTS_PER_GROUP = SLOTS / GROUPS;
   localparam int RANK_BITS = $clog2(GROUPS);
 
@@ -49,13 +48,18 @@ module rpt_counters_pipeline
   logic [SLOTS-1:0] slot_valid;
   logic [6:0] slot_word [SLOTS];
   delta_t slot_delta [SLOTS][4];
-  logic [SLOT_BITS-1:0] pop_pointer;
+  logic pop_ready;                              // pop_select names a waiting slot
+  logic [SLOTS-1:0] pop_select;                 // one-hot
+  logic [SLOTS-1:0] after_select;               // slots above pop_select
 
   // READ, MODIFY, WRITE STAGES
   logic a_valid;
   logic a_probe;
   logic [6:0] a_word;
   delta_t a_delta [4];
+  logic a_join;
+  logic [1:0] a_join_lane;
+  logic a_join_decrement;
   logic b_valid;
   logic b_probe;
   logic [6:0] b_word;
@@ -90,18 +94,58 @@ module rpt_counters_pipeline
   logic [SLOTS-1:0] allocate_slot [GROUPS];
   logic [SLOTS-1:0] slot_free;
   logic pop;
-  logic [SLOT_BITS-1:0] pop_slot;
+  logic [SLOTS-1:0] pop_choice;                 // one-hot
+  logic [SLOTS-1:0] popped;
+  logic [SLOTS-1:0] remaining;
+  logic [SLOTS-1:0] search_mask;
+  logic [SLOTS-1:0] next_select;
   delta_t merged_delta [SLOTS][4];
 
+  // Lowest set bit, written as prefix terms so that it maps to a shallow tree
+  function automatic logic [SLOTS-1:0] lowest_bit(input logic [SLOTS-1:0] bits);
+    for (int k = 0; k < SLOTS; k++)
+      lowest_bit[k] = bits[k] && (bits & ((SLOTS'(1) << k) - 1'b1)) == '0;
+  endfunction
+
+  // Bits above the one set in a one-hot vector
+  function automatic logic [SLOTS-1:0] bits_above(input logic [SLOTS-1:0] select);
+    for (int k = 0; k < SLOTS; k++)
+      bits_above[k] = (select & ((SLOTS'(1) << k) - 1'b1)) != '0;
+  endfunction
+
+  // POP
+  // The round-robin choice is made a cycle ahead from the slots waiting then. When it
+  // found none, the lowest waiting slot goes instead, so a slot allocated in the last
+  // cycle does not leave the read port idle. The search starts above the slot that
+  // went last, which bounds every slot's wait to SLOTS pops. Oldest-first order is not kept.
   assign probe_take = probe_valid && !sweep_active && (probe_force || slot_valid == '0);
   assign pop = slot_valid != '0 && !probe_take;
+  assign pop_choice = pop_ready ? pop_select : lowest_bit(slot_valid);
+  assign popped = pop ? pop_choice : '0;
+  assign remaining = slot_valid & ~popped;
 
-  // Oldest-first order is not kept; the round-robin pop bounds every slot's wait to SLOTS pops.
   always_comb begin
-    pop_slot = pop_pointer;
-    for (int step = SLOTS - 1; step >= 0; step--) begin
-      if (slot_valid[SLOT_BITS'(pop_pointer + SLOT_BITS'(step))])
-        pop_slot = SLOT_BITS'(pop_pointer + SLOT_BITS'(step));
+    if (!pop_ready)
+      search_mask = '1;
+    else if (pop)
+      search_mask = after_select;
+    else
+      search_mask = after_select | pop_select;
+    if ((remaining & search_mask) != '0)
+      next_select = lowest_bit(remaining & search_mask);
+    else
+      next_select = lowest_bit(remaining);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pop_ready <= 1'b0;
+      pop_select <= '0;
+      after_select <= '0;
+    end else begin
+      pop_ready <= remaining != '0;
+      pop_select <= next_select;
+      after_select <= bits_above(next_select);
     end
   end
 
@@ -189,12 +233,8 @@ module rpt_counters_pipeline
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_valid <= '0;
-      pop_pointer <= '0;
     end else begin
-      if (pop) begin
-        slot_valid[pop_slot] <= 1'b0;
-        pop_pointer <= pop_slot + 1'b1;
-      end
+      slot_valid <= slot_valid & ~popped;
       for (int g = 0; g < GROUPS; g++) begin
         for (int k = 0; k < SLOTS; k++) begin
           if (allocate[g] && allocate_slot[g][k])
@@ -205,25 +245,45 @@ module rpt_counters_pipeline
   end
 
   // READ STAGE
+  // The popped slot leaves with its stored deltas. An event that joins it in the same
+  // cycle is carried beside them and added on the way to the modify stage, which keeps
+  // the merge logic out of the pop multiplexer.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       a_valid <= 1'b0;
       a_probe <= 1'b0;
+      a_join <= 1'b0;
     end else begin
       a_valid <= pop || probe_take;
       a_probe <= probe_take;
+      a_join <= (popped & join_valid) != '0;
     end
   end
 
   always_ff @(posedge clk) begin
+    a_join_lane <= '0;
+    a_join_decrement <= 1'b0;
+    for (int k = 0; k < SLOTS; k++) begin
+      if (pop_choice[k]) begin
+        a_join_lane <= join_lane[k];
+        a_join_decrement <= join_decrement[k];
+      end
+    end
     if (probe_take) begin
       a_word <= probe_word;
       for (int l = 0; l < 4; l++)
         a_delta[l] <= '0;
     end else begin
-      a_word <= slot_word[pop_slot];
+      a_word <= '0;
       for (int l = 0; l < 4; l++)
-        a_delta[l] <= merged_delta[pop_slot][l];
+        a_delta[l] <= '0;
+      for (int k = 0; k < SLOTS; k++) begin
+        if (pop_choice[k]) begin
+          a_word <= slot_word[k];
+          for (int l = 0; l < 4; l++)
+            a_delta[l] <= slot_delta[k][l];
+        end
+      end
     end
   end
 
@@ -249,8 +309,12 @@ module rpt_counters_pipeline
 
   always_ff @(posedge clk) begin
     b_word <= a_word;
-    for (int l = 0; l < 4; l++)
-      b_delta[l] <= a_delta[l];
+    for (int l = 0; l < 4; l++) begin
+      if (a_join && a_join_lane == 2'(l))
+        b_delta[l] <= a_join_decrement ? a_delta[l] - delta_t'(1) : a_delta[l] + delta_t'(1);
+      else
+        b_delta[l] <= a_delta[l];
+    end
   end
 
   always_comb begin

@@ -71,6 +71,10 @@ module rpt_counters_stream
   logic [3:0] probe_lanes;
   logic scan_idle;
   logic scan_dirty;
+  logic scan_moved;
+  logic [7:0] scan_ahead;
+  logic lookup_here;
+  logic lookup_ahead;
 
   function automatic logic [1:0] lowest_lane(input logic [3:0] lanes);
     lowest_lane = 2'd0;
@@ -205,9 +209,40 @@ module rpt_counters_stream
   // uses a read cycle that no event wants, or takes one after FORCE_WAIT cycles.
   assign scan_idle = cleared && !probe_outstanding && probed_pending == '0;
 
-  assign scan_dirty = dirty[scan_position] != '0;
+  // The scan position either stays or moves on by one, so the dirty bits of both are
+  // looked up a cycle early, with that cycle's writes added. A send in that cycle can
+  // leave a position looking dirty that is clean by now, which costs one probe that
+  // sends nothing.
+  assign scan_ahead = scan_position + 1'b1;
+  assign scan_dirty = scan_moved ? lookup_ahead : lookup_here;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_here <= 1'b0;
+      lookup_ahead <= 1'b0;
+    end else begin
+      lookup_here <= dirty[scan_position] != '0;
+      lookup_ahead <= dirty[scan_ahead] != '0;
+      for (int m = 0; m < 2; m++) begin
+        if (written_lanes[m] != '0 && {tap_word[m], 1'(m)} == scan_position)
+          lookup_here <= 1'b1;
+        if (written_lanes[m] != '0 && {tap_word[m], 1'(m)} == scan_ahead)
+          lookup_ahead <= 1'b1;
+      end
+    end
+  end
+
   assign probe_word = scan_position[7:1];
-  assign probe_force = wait_count == WAIT_BITS'(FORCE_WAIT - 1);
+
+  // The force flag is kept as a register beside the count, so the pipelines see no compare.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      probe_force <= 1'b0;
+    else if ((probe_request && probe_take != '0) || (scan_idle && !scan_dirty))
+      probe_force <= 1'b0;
+    else if (scan_idle && probe_request && !probe_force)
+      probe_force <= wait_count == WAIT_BITS'(FORCE_WAIT - 2);
+  end
 
   assign probe_valid = {probe_request && scan_position[0], probe_request && !scan_position[0]};
 
@@ -216,18 +251,22 @@ module rpt_counters_stream
       probe_request <= 1'b0;
       probe_outstanding <= 1'b0;
       scan_position <= '0;
+      scan_moved <= 1'b0;
       wait_count <= '0;
     end else begin
+      scan_moved <= 1'b0;
       if (probe_arrival != '0)
         probe_outstanding <= 1'b0;
       if (probe_request && probe_take != '0) begin
         probe_request <= 1'b0;
         probe_outstanding <= 1'b1;
-        scan_position <= scan_position + 1'b1;
+        scan_position <= scan_ahead;
+        scan_moved <= 1'b1;
         wait_count <= '0;
       end else if (scan_idle && !scan_dirty) begin
         probe_request <= 1'b0;
-        scan_position <= scan_position + 1'b1;
+        scan_position <= scan_ahead;
+        scan_moved <= 1'b1;
         wait_count <= '0;
       end else if (scan_idle) begin
         probe_request <= 1'b1;

@@ -40,6 +40,22 @@ module rpt_ingress
     end
   endfunction
 
+  // The relational operator maps to a carry chain. Written as a tree of (above, equal)
+  // pairs it takes six levels, which is what stage 2 has room for.
+  function automatic logic endpoint_above(input logic [47:0] a, input logic [47:0] b);
+    logic [63:0] above;
+    logic [63:0] equal;
+    above = {16'd0, a & ~b};
+    equal = {16'hFFFF, ~(a ^ b)};
+    for (int width = 64; width > 1; width /= 2) begin
+      for (int i = 0; i < width / 2; i++) begin
+        above[i] = above[2 * i + 1] || (equal[2 * i + 1] && above[2 * i]);
+        equal[i] = equal[2 * i + 1] && equal[2 * i];
+      end
+    end
+    endpoint_above = above[0];
+  endfunction
+
   typedef struct packed {
     logic [KEY_BITS-1:0] key;
     logic [GROUPS-1:0] group;                     // one-hot
@@ -67,57 +83,30 @@ module rpt_ingress
   end
 
   // INPUT BUFFER (STAGE 1)
-  logic [INPUT_DEPTH-1:0] write_pointer;          // one-hot
-  logic [INPUT_DEPTH-1:0] read_pointer;           // one-hot
   logic [BUFFER_BITS-1:0] buffer_count;
   logic buffer_full;
   logic buffer_empty;
   logic accept;
   logic take;
-  logic [DESCRIPTOR_BITS-1:0] entry_data [INPUT_DEPTH];
-  logic [TIME_BITS-1:0] entry_stamp [INPUT_DEPTH];
+  logic [DESCRIPTOR_BITS-1:0] head_data;
+  logic [TIME_BITS-1:0] head_stamp;
 
-  assign buffer_full = buffer_count == BUFFER_BITS'(INPUT_DEPTH);
-  assign buffer_empty = buffer_count == '0;
   assign accept = in_valid && in_ready && !buffer_full;
 
-  for (genvar i = 0; i < INPUT_DEPTH; i++) begin : gen_entry
-    logic entry_clk;
-    logic [DESCRIPTOR_BITS-1:0] data;
-    logic [TIME_BITS-1:0] stamp;
-
-    rpt_clock_gate u_clock_gate (
-      .clk(clk),
-      .enable(accept && write_pointer[i]),
-      .test_en(test_en),
-      .gated_clk(entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      data <= in_data;
-      stamp <= port_time;
-    end
-
-    assign entry_data[i] = data;
-    assign entry_stamp[i] = stamp;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_pointer <= INPUT_DEPTH'(1);
-      read_pointer <= INPUT_DEPTH'(1);
-      buffer_count <= '0;
-    end else begin
-      if (accept)
-        write_pointer <= {write_pointer[INPUT_DEPTH-2:0], write_pointer[INPUT_DEPTH-1]};
-      if (take)
-        read_pointer <= {read_pointer[INPUT_DEPTH-2:0], read_pointer[INPUT_DEPTH-1]};
-      if (accept && !take)
-        buffer_count <= buffer_count + 1'b1;
-      else if (take && !accept)
-        buffer_count <= buffer_count - 1'b1;
-    end
-  end
+  rpt_ingress_buffer u_buffer (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_en(test_en),
+    .accept(accept),
+    .in_data(in_data),
+    .in_stamp(port_time),
+    .take(take),
+    .count(buffer_count),
+    .full(buffer_full),
+    .empty(buffer_empty),
+    .head_data(head_data),
+    .head_stamp(head_stamp)
+  );
 
   // PORT CREDITS
   // While ready is low the upstream drops its credits, so the count restarts from the free entries.
@@ -141,19 +130,6 @@ module rpt_ingress
     end
   end
 
-  // BUFFER HEAD
-  logic [DESCRIPTOR_BITS-1:0] head_data;
-  logic [TIME_BITS-1:0] head_stamp;
-
-  always_comb begin
-    head_data = '0;
-    head_stamp = '0;
-    for (int i = 0; i < INPUT_DEPTH; i++) begin
-      head_data |= entry_data[i] & {DESCRIPTOR_BITS{read_pointer[i]}};
-      head_stamp |= entry_stamp[i] & {TIME_BITS{read_pointer[i]}};
-    end
-  end
-
   // CANONICAL KEY AND GROUP (STAGE 2)
   logic [47:0] source;
   logic [47:0] destination;
@@ -162,7 +138,9 @@ module rpt_ingress
   logic [KEY_BITS-1:0] swapped_key;
   logic [1:0] straight_group;
   logic [1:0] swapped_group;
-  logic [1:0] head_group;
+  logic [GROUPS-1:0] straight_select;             // one-hot
+  logic [GROUPS-1:0] swapped_select;              // one-hot
+  logic head_swap;
   logic tcp;
   logic flag_syn;
   logic flag_ack;
@@ -188,7 +166,9 @@ module rpt_ingress
     assign swapped_group[j] = ^(swapped_key & MASK);
   end
 
-  assign head_group = (source <= destination) ? straight_group : swapped_group;
+  assign head_swap = endpoint_above(source, destination);
+  assign straight_select = GROUPS'(1) << straight_group;
+  assign swapped_select = GROUPS'(1) << swapped_group;
 
   // Request kind
   assign tcp = head_class == CLASS_TCP;
@@ -225,8 +205,8 @@ module rpt_ingress
   );
 
   always_ff @(posedge key_clk) begin
-    key_stage.key <= canonical_key(head_data);
-    key_stage.group <= GROUPS'(1) << head_group;
+    key_stage.key <= head_swap ? swapped_key : straight_key;
+    key_stage.group <= head_swap ? swapped_select : straight_select;
     key_stage.op <= head_op;
     key_stage.backend <= RETURN_SIDE ? '0 : head_data[BACKEND_LSB +: BACKEND_BITS];
     key_stage.tag <= head_data[TAG_LSB +: TAG_BITS];
@@ -269,8 +249,10 @@ module rpt_ingress
   assign candidate_valid = skid_valid || key_valid;
   assign candidate = skid_valid ? skid_request : fresh_request;
   assign candidate_group = skid_valid ? skid_group : key_stage.group;
-  assign launch = candidate_valid && (candidate_group & credit_available) != '0 && slot_available;
-  assign launch_group = candidate_group & {GROUPS{launch}};
+
+  // The candidate group is one-hot, so each group launches on a single AND term.
+  assign launch_group = candidate_group & credit_available & {GROUPS{candidate_valid && slot_available}};
+  assign launch = launch_group != '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -322,6 +304,7 @@ module rpt_ingress
 
   for (genvar g = 0; g < GROUPS; g++) begin : gen_credit
     logic [CREDIT_BITS-1:0] credit_next;
+    logic credit_kept;
 
     always_comb begin
       credit_next = credit_count[g];
@@ -331,13 +314,16 @@ module rpt_ingress
         credit_next = credit_count[g] + 1'b1;
     end
 
+    // Same as credit_next != 0, written so that the launch passes only one gate
+    assign credit_kept = group_credit[g] || credit_count[g] > CREDIT_BITS'(1) || (credit_available[g] && !launch_group[g]);
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         credit_count[g] <= CREDIT_BITS'(QUEUE_DEPTH);
         credit_available[g] <= 1'b1;
       end else begin
         credit_count[g] <= credit_next;
-        credit_available[g] <= credit_next != '0;
+        credit_available[g] <= credit_kept;
       end
     end
 
@@ -345,6 +331,8 @@ module rpt_ingress
       if (rst_n) begin
         credit_range_check: assert (credit_count[g] <= CREDIT_BITS'(QUEUE_DEPTH))
           else $error("group %0d credit count %0d out of range", g, credit_count[g]);
+        credit_flag_check: assert (credit_available[g] == (credit_count[g] != '0))
+          else $error("group %0d credit flag disagrees with the count", g);
       end
     end
   end
@@ -352,6 +340,7 @@ module rpt_ingress
   // EGRESS SLOT RESERVATIONS
   logic [SLOT_BITS-1:0] slot_count;
   logic [SLOT_BITS-1:0] slot_next;
+  logic slot_kept;
 
   always_comb begin
     slot_next = slot_count;
@@ -361,13 +350,15 @@ module rpt_ingress
       slot_next = slot_count + 1'b1;
   end
 
+  assign slot_kept = slot_release || slot_count > SLOT_BITS'(1) || (slot_available && !launch);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_count <= SLOT_BITS'(EGRESS_SLOTS);
       slot_available <= 1'b1;
     end else begin
       slot_count <= slot_next;
-      slot_available <= slot_next != '0;
+      slot_available <= slot_kept;
     end
   end
 
@@ -400,6 +391,8 @@ module rpt_ingress
         else $error("descriptor while the input buffer is full");
       slot_range_check: assert (slot_count <= SLOT_BITS'(EGRESS_SLOTS))
         else $error("egress slot count %0d out of range", slot_count);
+      slot_flag_check: assert (slot_available == (slot_count != '0))
+        else $error("egress slot flag disagrees with the count");
       group_hash_check: assert (!key_valid || key_stage.group == GROUPS'(1) << hash[3:2])
         else $error("group one-hot disagrees with the hash");
     end

@@ -97,18 +97,7 @@ package rpt_pkg;
   localparam logic [31:0] AGE_PERIOD_RESET = 32'h0100_0000;
   localparam int STATISTICS = 8;
 
-  // KEY AND HASH
-  function automatic logic [KEY_BITS-1:0] canonical_key(input logic [DESCRIPTOR_BITS-1:0] descriptor);
-    logic [47:0] source;
-    logic [47:0] destination;
-    source = {descriptor[SRC_ADDR_LSB +: 32], descriptor[SRC_PORT_LSB +: 16]};
-    destination = {descriptor[DST_ADDR_LSB +: 32], descriptor[DST_PORT_LSB +: 16]};
-    if (source <= destination)
-      canonical_key = {source, destination, descriptor[CLASS_LSB +: 2]};
-    else
-      canonical_key = {destination, source, descriptor[CLASS_LSB +: 2]};
-  endfunction
-
+  // HASH
   // CRC-32 (0x04C11DB7), zero start, key MSB first; every output bit is one XOR tree
   function automatic logic [31:0] key_hash(input logic [KEY_BITS-1:0] key);
     logic [31:0] crc;
