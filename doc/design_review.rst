@@ -33,8 +33,8 @@ changes.
      - Latency is defined as register stages port to port. The result station
        was removed in favour of a direct hop, which gives 9 stages and one
        spare.
-     - ``+test=latency`` (FIGURE uncontended_latency_cycles), routed slack of
-       the result hops in the bus plan
+     - ``+test=latency`` (FIGURE uncontended_latency_cycles, 10 since the
+       issue register), routed slack of the result hops in the bus plan
    * - R3
      - The scanner read two buckets of an idle bank while a request was in its
        station. Both write-backs fell in the cycles in which the request
@@ -69,7 +69,7 @@ changes.
      - The synchronized core reset flag ends a waiting access with PSLVERR and
        no effect. The core takes a new request only after it has seen the
        request line low since its reset.
-     - ``+test=apb_vs_core_reset``
+     - ``+test=apb_core_reset``
    * - R7
      - After a core reset alone, or with ``presetn`` released first, the core
        uses the default aging period while APB reads back the programmed one.
@@ -105,7 +105,7 @@ changes.
      - Minor
      - Q is planned at 8 and set by the throughput run, with the cell count
        taken at that depth.
-     - ``+test=workload`` at each candidate Q
+     - ``+test=workload`` at each candidate Q (q-trial), 2.4001 at Q = 6
    * - R12
      - The bank's Liberty clock energy gives 3.4 mW per bank with a
        free-running clock, above the 1.6 mW estimate that sign-off adds.
@@ -142,7 +142,7 @@ review.
      - Serious
      - A merged read-modify-write with a delta per lane, and a guaranteed
        share of the read port for the stream.
-     - ``+test=even_backends``
+     - ``+test=counter_stream``
    * - L2
      - A server SYN-ACK could insert a connection with a backend that no
        selector chose.
@@ -156,4 +156,66 @@ review.
      - Serious
      - The core-side read data register is not reset and is loaded only when
        a new request is taken.
-     - ``+test=apb_vs_core_reset``
+     - ``+test=apb_core_reset``
+
+Bank issue register
+-------------------
+
+The first placement failed timing on the bank-group issue loop, and the fix
+changed the architecture. The table gives that failing case and the faults
+that the change brings, each with its cover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - A bank's write flag crosses the south band to the group's issue
+       arbitration and returns to another bank's SRAM address pins in the
+       same cycle, with long wires both ways. Placed slack is -384 ps
+       (place-1, an estimate on the typical-only SRAM Liberty).
+     - Serious
+     - The spare latency stage becomes an issue register in each bank, and
+       the SRAM pins are driven from registers through one multiplexer. The
+       uncontended latency rises from 9 to 10.
+     - Block-level STA of one group (+45.5 ps, an estimate), routed timing in
+       sign-off (not yet run)
+   * - A2
+     - A request's compare decides in cycle c whether the bank writes in
+       c + 1, but the group has already issued the next request to that bank,
+       which reads in c + 1. The write cycle can no longer be kept free, so
+       the update is lost or the read waits past the latency bound.
+     - Serious
+     - The update waits in the write register while reads take the port and
+       is written in the first cycle without a read. Reads of that bucket
+       take it from the write register. The group does not issue to a bank
+       in cycle t after issues to it in t-1 and in t-2 or t-3, so every
+       update is written before the next request's compare ends.
+     - Assertion ``a_update_lost``, ``+test=latency``, ``+test=workload``
+   * - A3
+     - No spare latency stage is left. A stage added anywhere, such as a
+       station on a result hop that fails routed timing, makes the latency 11.
+     - Serious
+     - None possible within the bound. A stage added anywhere must be removed
+       elsewhere, and the plan says so.
+     - ``+test=latency`` prints 10 and fails on any other value
+   * - A4
+     - Requests to one bank in a burst wait a cycle after every two issues to
+       it within three cycles, so traffic on one bank runs below one request
+       a cycle.
+     - Minor
+     - None needed. Uniformly hashed traffic keeps the full rate at Q = 6.
+     - ``+test=stalls``, ``+test=workload`` (2.4001)
+   * - A5
+     - The simpler rule, never to issue to a bank in its compare cycle, lost
+       one launch in 32,000 at Q = 6 (2.4000 in ``+test=workload``), below
+       the full rate.
+     - Serious
+     - The deferred write and the three-cycle rule above were chosen instead,
+       because they block a bank only after two issues.
+     - ``+test=workload`` (2.4001)

@@ -11,7 +11,7 @@ active-connection count for each of 1,024 backends and streams changed counts
 to the backend selector.
 
 Everything in this document can be observed at the ports and the APB
-registers. The module has one parameter, ``QUEUE_DEPTH`` (2 to 8, default 8),
+registers. The module has one parameter, ``QUEUE_DEPTH`` (2 to 8, default 6),
 which sets the depth of the internal request queues. It changes no format or
 rule in this document, only how often heavy traffic stalls.
 
@@ -490,16 +490,19 @@ valid is high.
 * Ready rises only when the core is out of reset, the table is cleared and the
   configuration has arrived (see Resets). It then stays high until the next
   core reset.
-* The first credit pulse is in the second cycle in which ready is high. The
-  ingress owes one pulse for each of its 8 input-buffer entries and one more
-  each time a descriptor leaves an entry, and it sends one pulse a cycle while
-  any is owed. With the upstream silent, the first 8 pulses come in 8
-  consecutive cycles.
+* The ingress owes one pulse for each of its 8 input-buffer entries and one
+  more each time a descriptor leaves an entry, and it sends one pulse a cycle
+  while any is owed. When ready rises in cycle N, the first 8 pulses come in
+  cycles N+1 to N+8.
+* Once those have gone, the pulse for a descriptor is at the port 3 cycles
+  after its own port cycle when the ingress does not stall, and later when it
+  does.
 * A pulse means that an entry is already free, so the upstream may use it from
   the next cycle on.
 * From ready rising, pulses sent never exceed 8 plus the descriptors accepted,
   and once the port has been idle for 32 cycles they are equal.
-* Valid without a credit is a protocol error, and that descriptor may be lost.
+* Valid without a credit is a protocol error. A descriptor whose valid arrives
+  while the input buffer is full is dropped.
 
 Both ports sustain one descriptor a cycle each for uniformly hashed flows with
 at most one connection opened or closed per cycle, provided the upstream
@@ -517,14 +520,15 @@ Latency
 Latency is the number of cycles from the cycle in which a descriptor's valid is
 at its input port to the cycle in which its result's valid is at the output
 port. It equals the number of register stages between the two ports. Without
-contention it is exactly 9 cycles for every bank and both directions, and the
-bound is 10. A descriptor meets no contention when no other descriptor was
+contention it is exactly 10 cycles for every bank and both directions, which
+is the bound. A descriptor meets no contention when no other descriptor was
 accepted on either port in the 16 cycles before it. The aging scanner never
 adds a cycle to a request, whatever the setting of AGE_PERIOD.
 
 Contention can add cycles. A request can wait for an older request of either
-direction to the same bank, for a cycle in which its bank writes a request's
-update, or for the other direction's older requests (see Ordering).
+direction to the same bank, for one cycle after two requests were issued to
+its bank within three cycles, or for the other direction's older requests (see
+Ordering).
 
 Ordering
 --------
@@ -555,7 +559,7 @@ resource.
        update. For example, a forward FIN and a return data segment in one
        cycle give the forward result closed (hit 1) and a return status with
        hit 1 and closed 0. The return request waits at least one cycle at the
-       bank, so its latency can exceed 9.
+       bank, so its latency can exceed 10.
    * - One flow, back to back on the two ports
      - Port-time order. A return request one cycle after a forward request of
        the same flow sees its update, and one cycle before it does not.
@@ -565,9 +569,9 @@ resource.
        later one reports full.
    * - A request and the aging scanner on one bucket
      - The order is free. Each request sees the bucket either before or after
-       a scanner visit, never part of it. When a request writes the bucket
-       before the visit is written, the visit is dropped with its counter event
-       and statistic (see Aging).
+       a scanner visit, never part of it. A visit that a request has seen
+       keeps its effect, its counter events and its statistic, even when the
+       request writes the bucket first (see Aging).
    * - Counter events for one backend from two groups in one cycle
      - Both are applied and the count changes by their sum. Their order is
        free, and they may reach the stream as one word.
@@ -631,18 +635,24 @@ aging off. A hit on an IDLE entry makes it ACTIVE again (see Outcome).
 * A visit reads only in a cycle in which its bank takes no request read, so a
   request read always wins. The visit's new bucket is held until a cycle with
   no read and is forwarded to any request that reads the bucket meanwhile.
-* In a bank without requests, visits are at most AGE_PERIOD + 4 cycles apart.
-  Each request to the bank can delay the next visit by at most 2 cycles.
-* When a request writes the bucket before the held visit is written, the visit
-  is dropped. Its eviction event and EVICTIONS count are made exactly when its
-  change reaches the table, so a dropped visit changes neither.
+* A bank makes at most one visit every 3 cycles. In a bank without requests,
+  visits are at most AGE_PERIOD + 4 cycles apart. Each request to the bank can
+  delay the next visit by up to 3 cycles (its read, compare and write). This
+  bound is not proven.
+* When a request that read the held bucket writes it before the visit is
+  written, the visit's own write is dropped. The request's write already
+  carries the visit's change, so the visit still counts, with its eviction
+  events and EVICTIONS count.
+* When a request to another bucket of the bank needs the write register before
+  the visit is written, the visit is cancelled. It changes nothing, makes no
+  event, and the same bucket is visited again later.
 
 From these rules an entry whose hits reach its port less than
 256 x AGE_PERIOD - 32 cycles apart is never evicted, the 32 cycles covering the
-spread of request latency under light load. An entry that is not hit is evicted within
-2 x 256 x (AGE_PERIOD + 4) cycles plus 2 cycles for each request to its bank
-meanwhile, and one more round of 256 visits for each visit of its bucket that
-was dropped.
+spread of request latency under light load. An entry that is not hit is
+evicted within 2 x 256 x (AGE_PERIOD + 4) cycles plus up to 3 cycles for each
+request to its bank meanwhile, and one more round of 256 visits for each visit
+of its bucket that was cancelled.
 
 A new AGE_PERIOD applies at once. Once a write of it has completed, the next
 visit of a bank without requests is no more than AGE_PERIOD + 8 cycles away,
@@ -676,12 +686,13 @@ close of an ACTIVE or IDLE entry and on an eviction. A count never exceeds
      -
      - Zero
 
-* A normal word (clear 0) carries the current count of one backend that had an
-  event since its last word. Several events can merge into one word, and a word
-  can repeat the previous count when the events cancel.
-* Every backend with an event is sent. While events arrive, a backend's change
-  reaches the stream within the staleness bound, which is set by the RTL and
-  given in the plan.
+* A normal word (clear 0) carries the count of one backend that had an event
+  since its last word, as the counter holds it in the cycle the word is sent.
+  Several events can merge into one word, and a word can repeat the previous
+  count when the events cancel. Events that cancel before they are applied
+  may send no word.
+* While events arrive, a changed count reaches the stream within 6,425 cycles
+  (5.4 us).
 * After the last event, the last word for every backend equals its count
   within 4,096 cycles.
 * A clear word is sent once after each core reset, before ready rises. No word
@@ -763,7 +774,8 @@ are ignored.
      - EVICTIONS
      - RO
      - 0
-     - Scanner evictions
+     - Scanner evictions, counted when the eviction event reaches the counter
+       unit
 
 The statistics (0x010 to 0x02C) are 32-bit wrapping counters in the core
 domain. A core reset clears them and an APB reset does not. A forward close is
@@ -791,13 +803,19 @@ as ``clk`` is stopped.
    * - Write to ID, STATUS or a statistic
      - PSLVERR
      - None
-   * - AGE_PERIOD write or statistic read while CORE_READY is low or the APB
-       side has seen the core reset
+   * - AGE_PERIOD write or statistic read while the APB side sees CORE_READY
+       low or the core reset, including 2 to 3 ``pclk`` cycles after an APB
+       reset alone
+     - PSLVERR, at once
+     - None, the APB copy of AGE_PERIOD is unchanged, read data 0
+   * - Core-side access that the core has not answered when the core reset
+       starts
      - PSLVERR
      - None, the APB copy of AGE_PERIOD is unchanged, read data 0
-   * - Core-side access waiting on the core when the core reset starts
-     - PSLVERR
-     - None, the APB copy of AGE_PERIOD is unchanged, read data 0
+   * - Core-side access that the core answered before the core reset
+     - OKAY, or PSLVERR when the answer meets the reset on the APB side
+     - As in the register map with a value from before the reset after OKAY,
+       none after PSLVERR
    * - Every other access
      - OKAY
      - As in the register map
@@ -818,8 +836,9 @@ Core reset alone
 A core reset clears the table and the counters and leaves the APB registers
 as they are.
 
-#. Within 6 cycles of ``rst_n`` falling, ``fwd_in_ready`` and ``ret_in_ready``
-   fall, credit pulses stop, and ``fwd_res_valid``, ``ret_sts_valid`` and
+#. Results may still leave for up to 4 cycles after ``rst_n`` falls. Within
+   6 cycles of ``rst_n`` falling, ``fwd_in_ready`` and ``ret_in_ready`` fall,
+   credit pulses stop, and ``fwd_res_valid``, ``ret_sts_valid`` and
    ``cnt_valid`` are low. They stay low while ``rst_n`` is low.
 #. After ``rst_n`` rises, an init sweep sets every bucket to FREE and every
    count to 0 in 256 cycles. The statistics read 0.
@@ -834,8 +853,9 @@ With the APB side out of reset, ready rises no later than 320 core cycles plus
 64 ``pclk`` cycles after ``rst_n`` rises.
 
 A descriptor accepted before its ingress entered reset gets no result, unless
-its result left in the window of step 1. Results and counter words that leave
-in that window are correct. Credits held by the upstream are void because it
+its result left in the first 4 cycles after ``rst_n`` fell. Descriptors still
+in flight after those cycles get no result. Results and counter words that
+leave in that window are correct. Credits held by the upstream are void because it
 clears its count when ready falls.
 
 APB reset alone
@@ -848,7 +868,9 @@ core keeps its previous AGE_PERIOD until the default arrives. PREADY and
 PSLVERR are low while the APB side is in reset. A core-side access that the
 core had taken when the APB reset started completes in the core and its answer
 is discarded, so a waiting AGE_PERIOD write can take effect in the core and is
-then replaced by the default.
+then replaced by the default. The APB side sees CORE_READY low for 2 to 3
+``pclk`` cycles after its reset ends, and core-side accesses in those cycles
+end with PSLVERR and no effect.
 
 Both resets
 ~~~~~~~~~~~
@@ -869,9 +891,10 @@ Accesses in flight and the first access after a reset
 * A descriptor sent in the cycle after the first credit pulse is accepted and
   gets its result like any other.
 * An APB access that starts in the first ``pclk`` cycle after ``presetn``
-  rises is held with PREADY low until the APB side leaves reset, then completes
-  normally. The slave responds on PSEL and PENABLE alone for this reason. An
-  AGE_PERIOD write made then reaches the core after the default, so the written
-  value holds.
+  rises is held with PREADY low until the APB side leaves reset, then
+  completes. A transfer starts on PSEL, so an access whose setup phase fell in
+  the APB reset is still answered. An access to ID, STATUS, SCRATCH or an
+  AGE_PERIOD read completes normally, and a core-side access ends with PSLVERR
+  and no effect (see APB reset alone).
 * A core-side access that starts in the first ``pclk`` cycle in which
   STATUS.CORE_READY reads 1 completes normally.

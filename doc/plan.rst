@@ -3,12 +3,12 @@ RPT connection tracker design plan
 
 The tracker is one flat block, ``rpt_tracker``, in ASAP7 at 1.2 GHz. It holds
 16,384 connections in 16 single-port flow banks (``fakeram_256x128``) and 1,024
-backend counts in two register files (``fakeregfile_128x64``). We estimate
-about 50,000 standard cells until synthesis gives the count. Forward
-descriptors enter on the west edge and return descriptors on the east edge, and
-each must reach all 16 banks with the same latency. Most of the plan follows
-from that: a 4:1 strip with the banks in one row, request buses that cross it
-with one station, and results that come back in one direct hop.
+backend counts in two register files (``fakeregfile_128x64``). Synthesis maps
+it to 83,247 standard cells (place-1). Forward descriptors enter on the west
+edge and return descriptors on the east edge, and each must reach all 16 banks
+with the same latency. Most of the plan follows from that: a 4:1 strip with
+the banks in one row, request buses that cross it with one station, and
+results that come back in one direct hop.
 
 What is seen at the ports and registers is specified in the RPT connection
 tracker interface. This plan covers the units, the pipeline, the sizes and
@@ -26,8 +26,9 @@ Units
      - Job
    * - ``rpt_ingress``
      - 2
-     - Input buffer (8 entries) and credit output, canonical key, hash, group
-       credits, egress slot reservation, port-time stamp and watermark
+     - Input buffer (head register and 7-entry queue) and credit output,
+       canonical key, hash, group credits, egress slot reservation, skid
+       register, port-time stamp and watermark
    * - ``rpt_station``
      - 8
      - Registered request bus repeater for one group, payload clocked only
@@ -35,18 +36,19 @@ Units
    * - ``rpt_group``
      - 4
      - Request queues (Q per direction), per-bank age arbiter issuing at most
-       one request per direction per cycle, ordering by watermark, aging
-       scanners, counter event queue
+       one request per direction per cycle, ordering by watermark, bank issue
+       rule, aging period counter, counter event queue
    * - ``rpt_bank``
      - 16
-     - SRAM wrapper and read-compare-write pipeline with in-flight forwarding
+     - Issue register, SRAM wrapper, read-compare-write pipeline with the
+       write register and forwarding, aging scanner, init sweep
    * - ``rpt_egress``
      - 2
      - Result merge buffer (16 slots) and output register
    * - ``rpt_counters``
      - 1
-     - Event merge from the four groups, two counter pipelines with
-       forwarding, dirty backends and the update stream
+     - Event FIFOs and merge buffer for the four groups, two counter
+       pipelines with forwarding, dirty backends and the update stream
    * - ``rpt_regs``
      - 1
      - APB slave, registers, statistics and the handshake to the core
@@ -65,7 +67,7 @@ the LEF pins that overwrite.
 Pipeline
 --------
 
-Both directions use the same nine register stages, and every bank is reached
+Both directions use the same ten register stages, and every bank is reached
 through the same number of stations.
 
 .. list-table::
@@ -88,40 +90,194 @@ through the same number of stations.
      - Request station, one copy per group
      - South band, halfway to the group
    * - 5
-     - Group input register, enqueue or bypass
+     - Group input register (a free queue slot), issue decision
      - Group, south band
    * - 6
+     - Bank issue register (valid per direction, bucket)
+     - Bank pair channel
+   * - 7
      - SRAM read (address captured by the macro)
      - Bank macro
-   * - 7
-     - Compare, decision and new bucket
-     - Bank pair channel
    * - 8
+     - Compare, decision, new bucket and result registers
+     - Bank pair channel
+   * - 9
      - Egress merge buffer, one direct hop from the bank channel
      - Egress, at the far end
-   * - 9
+   * - 10
      - Output register
      - Egress, at the pins
 
-The credit and slot check gates only the launch. A stall reaches stages 1 and
-2 one cycle later through a skid register, so no stall enable fans out across
-the ingress in the launch cycle.
+The issue register exists so that no path runs from the group's arbitration
+to the SRAM pins in one cycle. The group registers its grant as well, and in
+stage 6 it takes the signature, operation, backend and tag from the granted
+slot, so that they reach the bank with the compare. A slot freed by an issue
+is written again at the end of stage 6 at the earliest. In stage 7 the SRAM
+pins and the bank's clock-gate enable pass one multiplexer whose selects are
+all registers. The results of a group come straight from its banks' stage-8
+registers.
 
-A bank takes one read a cycle and no read in a cycle in which it writes a
-request's update. A request issued while an older request to the same bucket
-is between read and write takes the forwarded bucket. The aging scanner reads
-only in a cycle with no request issue to its bank and holds its new bucket in
-the bank's write register, forwarded to reads, until a cycle with no read.
+Ingress
+~~~~~~~
+
+The input buffer has a head register with a 7-entry queue behind it, so
+stage 2 reads a register. A descriptor that enters an empty buffer is written
+into the queue and the head together, and the fill count is a thermometer
+shift register. Stage 2 compares the two 48-bit endpoints in a six-level tree
+and selects the group bits by the swap flag after it. The hash is built as
+masked parities at elaboration (depth 7), which gives the same result as the
+bit-serial definition in the interface (depth 34).
+
+A descriptor is stamped with the port time of the cycle in which its valid is
+at the port. The port-time counter is 10 bits wide and reads 0 in the first
+cycle out of reset. Without stalls a request is on the bus 3 cycles after its
+port cycle. Requests launch in order, at most one a cycle.
+
+Stage 3 launches a candidate, which is the skid register when it is full and
+stage 2 otherwise. A candidate that fails the group credit or egress slot check
+goes into the skid register, already hashed. Stage 2 and the buffer read stop
+one cycle later through the registered skid-valid bit, so no stall enable fans
+out across the ingress in the launch cycle, and no bubble follows when the
+skid drains. A launch needs a single AND term per group.
+
+Bank port schedule
+~~~~~~~~~~~~~~~~~~
+
+A bank takes at most one read a cycle, and the two directions never issue to
+one bank in the same cycle. A request read always wins the port.
+
+* A request's update waits in the bank's write register while reads take the
+  port, and it is written in the first cycle without a read. Every read of
+  that bucket meanwhile takes the bucket from the write register.
+* The group does not issue to a bank in cycle t if it issued to that bank in
+  t-1 and also in t-2 or t-3. This guarantees that each update is written
+  before the next request's compare ends (assertion ``a_update_lost``). The
+  group keeps these blocked flags from its own issues, so no flag crosses the
+  wire from the banks.
+* A request therefore waits one cycle after two issues to its bank within
+  three cycles.
+* A bank writes only when the bucket changes.
+
+A compare takes its bucket from the write register when that register holds
+an update of the same bucket that is not yet written. The cases are:
+
+* a request compares the bucket that the previous request writes in this
+  cycle (compare-stage forwarding),
+* a request or the scanner reads a bucket with a held scanner update or a
+  deferred request update,
+* the scanner compares a bucket that a request is writing.
+
+The priority is the compare stage, then the held write, then the macro data.
+Compare-stage forwarding feeds every read, the scanner's included. The bank
+model found the case that needs this (B1). An open reads bucket 0 in cycle 0,
+the scanner reads bucket 0 in cycle 1 and gets the old bucket, and in cycle 2
+the open writes while the scanner compares the stale copy. With forwarding to
+requests only, the scanner's held write would remove the new connection after
+its +1 event.
+
+The aging scanner follows these rules:
+
+* The group's period counter ticks every AGE_PERIOD cycles and sets a due flag
+  in each bank. Ticks while a visit is due merge into one.
+* A visit reads only in a cycle with no request read, no request compare and
+  no update in the write register. It starts only when the previous visit is
+  finished, its read has left the read stage and its evictions have drained
+  (B2).
+* The visit's new bucket is held in the write register, forwarded to reads,
+  and written in the first cycle without a request read.
+* When a request that took the held bucket writes it first, the held write is
+  dropped. Nothing is lost, because every request that reads the bucket after
+  the scanner takes the held bucket through forwarding, so its write already
+  carries the aging change (B3). The visit is then counted one cycle later,
+  and an age tick in that cycle is kept.
+* When a request for another bucket needs the write register first, the visit
+  is cancelled. It makes no events, the pointer does not advance, and the
+  bucket is visited again later.
+* Evictions (up to 4 a visit) are sent only when the visit is counted. They
+  drain one a cycle per group with rotating bank priority, from a registered
+  copy of the banks' flags, so one bank gives up at most one eviction every
+  other cycle.
+* A visit takes at least 3 cycles (read, compare, write), so a bank makes at
+  most one visit every 3 cycles.
+* A request can delay the next visit by up to 3 cycles (its read, compare and
+  write). We have not proven this bound.
+
+After a core reset each bank writes zeros to its 256 buckets (the init sweep)
+before it takes a request.
+
+Counter event queue
+~~~~~~~~~~~~~~~~~~~
+
+Each group has an 8-entry event queue that takes up to 3 writes a cycle: a
+forward event, a return event and one eviction. An open or close reserves an
+entry when it issues and releases it one cycle after its result if it made no
+event. Opens and closes issue only while at most 6 entries are queued or
+reserved, and evictions enter only while at most 5 are, which keeps two
+entries for the two directions. Both room flags are registers. One event
+leaves a cycle against 6 credits from the counter unit.
 
 Latency
 ~~~~~~~
 
-Latency counts register stages from port to port, so the nine stages give 9
-cycles against the bound of 10. We hold the tenth stage back for the loop that
-fails timing first, which we expect to be the result hop or the bank's
-read-compare-write loop. A stage added anywhere else must be removed
-elsewhere, because the bound is the same for every bank and both directions
-and the farthest bank sets it.
+Latency counts register stages from port to port, so the ten stages give
+exactly 10 cycles, which is the bound. The plan held one spare stage for the
+loop that would fail timing first. The first placement showed that this is the
+bank-group issue loop (place-1, -384 ps, an estimate), and the spare stage
+went to the bank issue register. No spare stage remains. A stage added
+anywhere must be removed elsewhere, because the bound is the same for every
+bank and both directions and the farthest bank sets it.
+
+Ordering
+~~~~~~~~
+
+Each ingress sends a watermark to every group with the same stages as its
+requests. The watermark registered at edge E is the stamp of the first
+descriptor in order (skid register, stage 2, buffer head) that is still held
+and not launched after E. When none is held, it is the port time of the cycle
+that ends at E. It never decreases and is at most the stamp of every request
+launched after E. The request launched at E may be older than the watermark,
+but it reaches the group in the same cycle, so the group counts requests in
+its input register as waiting. With the other stream idle, its watermark is
+2 cycles ahead of a new request's stamp.
+
+The ordering model fixed these details:
+
+* The watermark must pass exactly as many registers as the requests. With one
+  fewer, a return issued ahead of an older forward still in the station (O1).
+* The return rule must be strict (stamp < forward watermark). With <=, a
+  forward and a return stamped in the same cycle let the return go first
+  (O2).
+* The return-side check must see a forward with an equal stamp that sits in
+  the group input register in the same cycle (O3).
+* The watermark is per direction, so a forward head that waits for one
+  group's credits holds back return requests in every group. The model shows
+  no deadlock from this at 2 groups (O6).
+
+A request issues when all of the following hold:
+
+* It has passed the other direction's watermark, mod 1024. A forward request
+  passes when its stamp <= the return watermark, and a return request when its
+  stamp < the forward watermark. It is checked on arrival against the
+  watermark that arrives with it, then one slot per cycle oldest first, and
+  once passed it stays passed.
+* No older slot of its direction waits for the same bank.
+* No slot of the other direction for the same bank goes first. A forward
+  request waits for a strictly older return request, and a return request for
+  an older or equal forward request. One stamp compare, made when the later
+  of the pair arrives, fixes this.
+* The bank is not blocked by the issue rule above.
+* For an open or close, the event queue has room.
+
+The oldest ready slot of each direction issues, at most one per direction a
+cycle.
+
+Egress
+~~~~~~
+
+The merge buffer is a ring that sends in arrival order. Results that arrive in
+one cycle are taken in group order 0 to 3. The slot release and the statistic
+pulses are registered with the output valid, and the return side drives new
+and full low.
 
 Sizes and margins
 -----------------
@@ -134,81 +290,104 @@ spent at launch (stage 3). The request reaches the group input register two
 cycles later and issues there when nothing delays it. The credit pulse then
 takes one group register and one repeater stage back, so the ingress can spend
 the credit again about five launches after it spent it, counting its own. The
-RTL must keep this loop at five cycles, because a longer loop needs a larger Q.
+issue register did not change this loop, because a credit returns when the
+group issues. A longer loop would need a larger Q.
 
 With uniformly hashed flows each launch goes to a given group with probability
-1/4.
+1/4. Q = 4 stalls a launch when the four launches before it went to the same
+group, which has probability (1/4)^4 = 1/256. At Q = 5 a stall needs a delayed
+issue as well, and at Q = 6 it needs six launches to one group within one
+credit loop together with a delayed issue. At one descriptor a cycle a lost
+launch is never made up, so the workload run must show no stall at all.
 
-* Q = 4 stalls a launch when the four launches before it went to the same
-  group as it, which has probability (1/4)^4 = 1/256, about 0.4% of cycles.
-* Q = 5 covers five launches in flight, so a stall needs a delayed issue as
-  well. A request waits a cycle when the other direction takes its bank in the
-  same cycle (1/16) or the bank writes in that cycle (at most 1/16 at one open
-  or close per cycle), so about 0.1 of requests are delayed. Six launches in a
-  row to one group ((1/4)^5, about 1e-3) together with a delay give about 1e-4
-  stalls per launch (estimate).
-* Q = 8 needs three cycles of delay within a run of eight launches to one
-  group. We estimate that below 1e-7 per launch.
+We ran the workload at five depths and mapped one group with its four banks to
+RVT cells at the slow corner at each depth (q-trial):
 
-At one descriptor a cycle a lost launch is never made up, and the throughput
-goal is exactly the full rate, so the workload run must show no stall at all.
-That rules out Q = 4 and 5 and leaves Q = 6 to 8. The queues are the largest
-item that Q moves, 8 x Q x 68 bits of request storage (4,352 bits at Q = 8).
-We plan Q = 8 (the default of ``QUEUE_DEPTH``) and accept 2 to 8. The final
-value is the smallest one at which the workload run shows no stall, provided
-the cell count at that depth fits the outline.
+.. list-table::
+   :header-rows: 1
+
+   * - Q
+     - glookups_per_s
+     - Group cells
+   * - 2
+     - 1.2739
+     - 7,153
+   * - 4
+     - 2.3503
+     - 7,981
+   * - 5
+     - 2.3961
+     - 8,436
+   * - 6
+     - 2.4001
+     - 9,028
+   * - 8
+     - 2.4001
+     - 10,400
+
+Q = 6 is the smallest depth with no stall, and of the depths that hold the
+throughput it comes nearest the cell estimate, so ``QUEUE_DEPTH`` defaults to
+6. The queues then hold 8 x 6 x 68 = 3,264 bits of requests. The same run
+with the issue register in place still gives 2.4001 at Q = 6
+(``+test=workload``).
 
 Input buffer
 ~~~~~~~~~~~~
 
 The input buffer has 8 entries because it closes the credit loop with the
-upstream. An entry is freed when its descriptor moves to stage 2. The owed
-count and the pulse register put the credit pulse at the port two cycles
-later, and the entry is filled again at the end of the cycle in which the
-upstream presents the next descriptor. If the upstream takes d cycles from the
-pulse to its valid at our port, one use of an entry lasts d + 3 cycles, so one
-descriptor a cycle needs d + 3 <= 8 entries. A neighbour that registers the
-credit and the valid has d = 2 and would need 5 entries. The other 3 allow it
-up to three more register stages (d <= 5), which the interface states as the
-upstream's limit.
+upstream. When ready rises in cycle N, the ingress sends 8 credit pulses in
+cycles N+1 to N+8. After that an entry's credit pulse is at the port 2 cycles
+after the cycle in which its descriptor moves to stage 2, which is 3 cycles
+after its port cycle without stalls. The entry is filled again at the end of
+the cycle in which the upstream presents the next descriptor. If the upstream
+takes d cycles from the pulse to its valid at our port, one use of an entry
+lasts d + 3 cycles, so one descriptor a cycle needs d + 3 <= 8 entries. A
+neighbour that registers the credit and the valid has d = 2 and would need 5
+entries. The other 3 allow it up to three more register stages (d <= 5), which
+the interface states as the upstream's limit.
 
 Egress slots
 ~~~~~~~~~~~~
 
 Each ingress reserves a slot in its own egress at launch, on the same edge of
 the strip and with no round trip. Without contention a slot is held from
-stage 3 to stage 9 and freed by a pulse in the next cycle, so at one launch a
-cycle 8 slots are busy. The other 8 absorb the extra cycles of contention
-(queue waits, bank writes, ordering waits and queueing in the merge buffer,
-which can get four results a cycle and sends one). Because the slots are
-reserved at launch, the merge buffer never overflows and a group never holds a
-result. We take 16 slots per direction.
+stage 3 to stage 10 and freed by a pulse in the next cycle, so at one launch a
+cycle 9 slots are busy. The others absorb the extra cycles of contention
+(queue waits, bank issue waits, ordering waits and queueing in the merge
+buffer, which can get four results a cycle and sends one). Because the slot
+release is registered, at most 15 of the 16 slots hold a result at once.
+Because the slots are reserved at launch, the merge buffer never overflows and
+a group never holds a result. We take 16 slots per direction.
 
 Port-time stamp width
 ~~~~~~~~~~~~~~~~~~~~~
 
-A group compares a request's stamp with the other direction's watermark modulo
-2^10, which is correct while the two are less than 512 cycles apart. A
-watermark is either the current port time or the stamp of a descriptor still
-in the other ingress, so the skew is bounded by the age of the oldest
-request that is still waiting. We bound that age at one bank with every
-request of both directions aimed at it:
+A group compares stamps with each other and with the other direction's
+watermark modulo 2^10. Every pair of stamps that a group compares must differ
+by at most 511 cycles. A watermark is either the current port time or the
+stamp of a descriptor still in the other ingress, so the difference is bounded
+by the age of the oldest request that is still waiting. We bound that wait at
+one bank with every pending descriptor of both directions aimed at it:
 
-* Older requests ahead of it, per direction, are at most 8 in the input
-  buffer, 2 in stages 2 and 3, 1 in the station and Q = 8 in the group queue,
-  19 in all, so 38 for both directions.
+* Per direction at most 19 requests are held between the port and the bank
+  (8 in the input buffer, 1 in the skid register, 2 in stages 2 and 3, 1 in
+  the station, 6 in the queue and 1 in the bank's issue register), 38 for both
+  directions.
 * Each takes at most 2 bank cycles (a read and a write), which gives 76
   cycles. The scanner adds none.
-* Its own stages 1 to 5, the two-stage lag of the watermark and the skid add
-  about 8 cycles.
-* If a group's counter event queue can fill, a request that would add to it
-  waits. That wait is bounded by the counter unit and is set by the RTL.
+* Its own stages and the watermark lag add about 9 cycles.
 
-The skew is therefore under 100 cycles apart from the counter event wait. Ten
-bits leave a margin of about five, where nine bits would leave about 2.5. We
-keep ten because the event wait and the ordering waits themselves are bounded
-only by the model. The ordering model's result is given in the verification
-section.
+The longest wait from acceptance to issue is therefore about 9 + 2 x 38 = 85
+cycles, about six times inside the limit (O5). This estimate does not cover
+waits for counter event credits.
+
+The ordering model checks the width at its own size (O4). With 4-bit stamps a
+return aged 13 waits for the bank while a forward aged 5 arrives. The
+difference of 8 is half the range, so the forward counts as older and issues
+first. The model's worst wait is 18 cycles, and the stamps it compares differ
+by at most 15, so 5 bits is the smallest safe width for the model. We
+keep 10 bits for the design because its wait is bounded only by the estimate
+above.
 
 Both port-time counters must agree exactly, since a one-cycle difference would
 turn a tie into an order. They are reset by the same core reset through the
@@ -218,12 +397,13 @@ Counter event link
 ~~~~~~~~~~~~~~~~~~
 
 Each group sends at most one counter event a cycle to ``rpt_counters`` through
-one repeater stage and gets one credit pulse back through another. The loop is
-about six cycles (group output register, repeater, FIFO write, FIFO read,
-credit register, repeater), so 6 credits and a 6-entry FIFO per group let a
-group send one event every cycle while the counter unit keeps up. The depth of
-each group's own event queue is set by the RTL. It must hold the events of one
-request issue per direction and of all four scanners in one cycle.
+one repeater stage and gets one credit pulse back through another. The counter
+unit's FIFO for each group pops on registered state alone into a head register
+with a spare behind it, and the credit returns at the pop. The loop is about
+six cycles, so EVENT_CREDITS = 6 and a 6-entry FIFO per group let a group send
+one event every cycle while the counter unit keeps up. An EVICTIONS count is
+made when the eviction event reaches the counter unit, through one register
+stage.
 
 Counter unit
 ~~~~~~~~~~~~
@@ -232,24 +412,33 @@ Backend b lives in macro b[0], word b[9:3], lane b[2:1]. Each macro has one
 read and one write port, and the read port is shared between the events'
 read-modify-write and the stream.
 
-* Events for a word already waiting in the merge buffer are merged into one
-  read-modify-write with a delta per lane, and the write mask covers the lanes
-  that change.
-* Back-to-back updates of one word are forwarded in the pipeline.
-* The stream gets at least one read of each macro in every N cycles, with N
-  set by the RTL. Each applied event marks its backend dirty, and the stream
-  sends the current count of one dirty backend a cycle.
+* Each macro has 8 pending slots, each a word with a signed 5-bit delta per
+  lane. Each group allocates into its own 2 slots, and an event joins the slot
+  that already holds its word, at most one event per slot a cycle. The groups
+  take turns in rotating priority, and an event waits at most 7 cycles at the
+  head of its FIFO.
+* The merge buffer pops a slot chosen one cycle earlier (the lowest waiting
+  slot if the round-robin choice found none) into a 3-stage read, modify and
+  write pipeline, one word per macro a cycle. The write mask covers the lanes
+  that change, and a read of the same word takes the data of the two writes in
+  flight.
+* The stream takes counts from the pipeline's write data, so it normally needs
+  no read cycle. 1,024 dirty bits and a scan over the 256 word positions cover
+  anything missed. The scan probes a dirty word in an idle read cycle, or takes
+  a read cycle after waiting 16. It looks up the dirty bits of its current and
+  next position one cycle early.
 
-When the active backends share parity, every event goes to one macro. At one
-event a cycle that macro needs one read a cycle without merging, more than the
-1 - 1/N left by the stream. With D words waiting and events spread over the
-macro's 128 words, about D/128 of the events merge, so the merge buffer needs
-D >= 128/N words. The value of D is set by the RTL and must meet this bound.
-The staleness bound of the stream is 512 x N + 64 cycles with a round-robin
-pick among a macro's 512 backends, and its final figure is set by the RTL.
-Without events the stream reads freely, so 1,024 dirty backends drain in about
-1,024 cycles. The interface allows 4,096 so that the pick can scan one word of
-dirty bits a cycle.
+Events take one cycle longer to be applied than in the first RTL, because the
+FIFO pops on registered state and the merge buffer pops a slot chosen a cycle
+earlier. The stream bound below grows by those cycles and still holds.
+
+Each macro makes one read-modify-write a cycle. A forced probe takes at most
+one read cycle in 25, and only while a backlog waits, so at least 24/25 of an
+event a cycle per macro is applied on distinct words, and merging covers the
+rest. Back-pressure reaches the groups only through the event credits. The
+scan advances at least one position in 25 cycles, so a changed backend is sent
+within 256 x 25 + 25 = 6,425 cycles (5.4 us), with the count that the macro
+holds in the send cycle.
 
 Area and outline
 ----------------
@@ -267,48 +456,52 @@ Area and outline
    * - 2 x ``fakeregfile_128x64``, 8.36 x 33.6 um
      - 562
      - LEF
-   * - Standard cells, about 50,000
-     - 7,000
-     - Estimate until synthesis
-   * - Core at 52% utilization
-     - 57,760
-     - (cells + macros) / 0.52
+   * - Standard cells, 83,247 (16,348 flops, 152 clock gates)
+     - 11,095
+     - Synthesis (place-1)
+   * - Core, 524.61 x 130.68 um
+     - 68,556
+     - 49.8% utilization after synthesis
 
-A 4:1 strip of that area is 480.6 x 120.2 um, and we take 480 x 120 um
-(57,600 um2, 52.1%). The outline is fixed at RTL freeze from the trial
-synthesis cell area. SLVT cells stay at or under 32% of the cell count.
+The die is 526.77 x 132.84 um and the core 524.61 x 130.68 um, a 4.0:1 strip
+(place-1). The outline was sized for 52% utilization with the synthesized
+netlist, and the netlist of place-1 gives 49.8%. The outline is fixed at RTL
+freeze. SLVT cells stay at or under 32% of the cell count.
 
 Floorplan
 ---------
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 18 64
+   :widths: 18 22 60
 
    * - Region
-     - x (um)
+     - x in the core (um)
      - Contents
    * - West zone
-     - 0 to 50
+     - 0 to 60
      - Forward ingress and egress, ``rpt_counters`` with both counter macros on
        the north edge, ``rpt_regs``, ``rpt_init``, reset synchronizers
    * - Bank row
-     - 50 to 445
+     - 60 to 479.61
      - 16 banks on the north edge, banks 0 to 15 from west to east
    * - East zone
-     - 445 to 480
+     - 479.61 to 524.61
      - Return ingress and egress
 
-* The banks form 8 face-to-face pairs, each the west macro mirrored (MY), a
-  channel of about 15 um, and the east macro in R0. The macro pins are on M4
-  on one long side, so both face the channel. Each channel holds both banks'
-  read-compare-write logic beside the pins. Pair p holds banks 2p and 2p + 1,
-  and group g owns pairs 2g and 2g + 1.
-* Eight pairs at 48.4 um take 387.5 um of the 395 um row, which leaves about
-  1 um between pairs where the pinless backs of two macros meet.
-* The south band under the 84 um macros is 36 um high. The group controllers
-  sit in it under their banks, with the request stations halfway between each
-  ingress and its group.
+* The banks sit flush with the north edge of the core in 8 face-to-face
+  pairs. In each pair the west macro is mirrored (MY) and the east macro is
+  in R0, so the pins of both, on M4 along one long side, face the channel
+  between them. Pair p holds banks 2p and 2p + 1, and group g owns pairs 2g
+  and 2g + 1.
+* The pairs stand on a 52.45 um pitch with an 18 um channel. Each channel
+  holds both banks' issue registers, read-compare-write logic and clock
+  gates beside the pins. Neighbouring pairs stand back to back, 1 um apart.
+* The two counter macros also sit on the north edge, MY and R0, with a 14 um
+  channel between them for the counter pipelines, centred in the west zone.
+* The south band under the 84 um macros is 46.7 um high. The group
+  controllers sit in it under their own banks, with the request stations
+  halfway between each ingress and its group.
 * Forward, result, counter, APB, clock, reset and scan pins are on the west
   edge, and return and status pins on the east edge. The north and south edges
   take no pins.
@@ -316,11 +509,11 @@ Floorplan
 Bus plan
 --------
 
-Every bus that spans more than a quarter of the strip (120 um) is listed.
-Spans are estimates from the first-cut floorplan, with group centres at about
-x = 99, 198, 297 and 396 um and the ingresses at about x = 25 and 462 um.
-Horizontal runs use M6 over the bank row (the macro obstructions stop at M4)
-and M4 in the south band, with M5 and M7 for the vertical hops.
+Every bus that spans more than a quarter of the strip (131 um) is listed.
+Spans are estimates from the floorplan as built, with group centres at about
+x = 112, 217, 322 and 427 um in the core and the ingresses at about x = 30 and
+502 um. Horizontal runs use M6 over the bank row (the macro obstructions stop
+at M4) and M4 in the south band, with M5 and M7 for the vertical hops.
 
 .. list-table::
    :header-rows: 1
@@ -336,97 +529,98 @@ and M4 in the south band, with M5 and M7 for the vertical hops.
    * - Forward request (valid and request)
      - 69
      - 4
-     - 370
+     - 400
      - 1 station
      - M6
      - to be measured
    * - Return request (valid and request)
      - 69
      - 4
-     - 365
+     - 390
      - 1 station
      - M6
      - to be measured
    * - Forward watermark
      - 10
      - 4
-     - 370
+     - 400
      - 1, as the request
      - M6
      - to be measured
    * - Return watermark
      - 10
      - 4
-     - 365
+     - 390
      - 1, as the request
      - M6
      - to be measured
    * - Forward result hop
      - 31
      - 4
-     - 420
+     - 425
      - none, repeaters only
      - M6
      - to be measured
    * - Return result hop
      - 31
      - 4
-     - 420
+     - 415
      - none, repeaters only
      - M6
      - to be measured
    * - Credit returns
      - 1
      - 8
-     - 370
+     - 400
      - 1
      - M4
      - to be measured
    * - Counter events (valid and event)
      - 13
      - 4
-     - 370
+     - 400
      - 1
      - M4
      - to be measured
    * - Counter event credits
      - 1
      - 4
-     - 370
+     - 400
      - 1
      - M4
      - to be measured
    * - Configuration (AGE_PERIOD)
      - 32
      - 4
-     - 370
+     - 400
      - 2
      - M4
      - to be measured
    * - Return statistics to ``rpt_regs``
      - 3
      - 1
-     - 440
+     - 470
      - 2
      - M4
      - to be measured
    * - Core reset and enable
      - 1
      - 7
-     - 440
+     - 470
      - 2
      - M4
      - to be measured
 
-The copies of a bus to the nearest group span less than 120 um and are listed
-with the others for completeness. The result hop is the longest single-cycle
-wire and its routed slack is the first figure we need from the flow.
+The copies of a bus to the nearest group span less than a quarter of the strip
+and are listed with the others for completeness. The result hop is the longest
+single-cycle wire and its routed slack is the first figure we need from the
+flow.
 
 At the west end of the bank row M6 carries 440 of these wires (all forward
 request, watermark and result copies) and M4 carries about 200. At the middle
 of the strip M6 again carries 440 (two copies of each direction) and M4 about
-100. Against about 1,310 M6 tracks over the 84 um row and 750 M4 tracks in the
-36 um band, that is about 34% and 27% before the power straps are taken out.
+100. Against about 1,310 M6 tracks over the 84 um row and 970 M4 tracks in the
+46.7 um band, that is about 34% and 21% before the power straps are taken out.
 
 Timing
 ------
@@ -459,6 +653,16 @@ registers are placed at the pins:
      - 5 ns
      - about half of the 10 ns period
 
+The first placement failed by 384 ps on the issue loop, from a bank's write
+flag across the south band to the group's arbitration and back to the SRAM
+address pins in one cycle (place-1). With the issue register, block-level STA
+of one group at Q = 6 (9,905 cells, RVT and LVT at SS, 80 ps of wire allowed
+on each group-to-bank net) went from -271 ps to +45.5 ps. These slacks end at
+SRAM pins whose Liberty is typical only, so they are estimates. The paths
+still nearest the limit at synthesis are the counter merge and accept loop,
+the stream's pending and dirty state, the counter pipelines' data and the
+port valid to the ingress pointers.
+
 Clocks
 ------
 
@@ -483,25 +687,33 @@ Clock domain crossings
 
 ``pclk`` and ``clk`` are asynchronous. The only crossings are in ``rpt_regs``:
 
-* A core-side access uses a four-phase request and acknowledge handshake. The
-  APB side holds address, write data and direction stable while its request is
-  high. The core side sees the request through a two-flop synchronizer
-  (``rpt_sync``) and then captures the held bus. It returns the acknowledge
-  through another two-flop synchronizer and holds its read data register
-  stable until it takes the next request. The configuration re-send after a
-  reset uses the same handshake.
-* The core read data register is not reset. It is loaded only when a new
+* A core-side access uses a four-phase request and acknowledge handshake with
+  a two-flop synchronizer (``rpt_sync``) each way. The APB side holds address,
+  write data and direction in ``pclk`` registers while its request is high.
+  The core side captures them under the synchronized request, and read data
+  and error come back under the synchronized acknowledge.
+* The core-side response register is not reset. It is loaded only when a
   request is taken, so an acknowledge that crosses after a core reset never
   carries cleared data.
-* CORE_READY and the core reset flag cross into ``pclk`` as levels through
-  ``rpt_sync``. The core takes a new request only after it has seen the
-  request line low since its reset.
+* CORE_READY and the core end's armed flag cross into ``pclk`` as levels. The
+  core end re-arms only after it has seen the request line low since its
+  reset, and its request synchronizer resets high for this reason.
+* The APB side refuses a core-side access at once with PSLVERR while its copy
+  of CORE_READY or of the armed flag is low. The core end also refuses every
+  request other than a configuration send while CORE_READY is low. A waiting
+  access ends with PSLVERR and no effect when the armed flag falls.
+* The APB copy of AGE_PERIOD changes only when a write completes without
+  error. Configuration sends use the same handshake, have priority and are
+  retried until delivered. A configuration request that rises during a send
+  queues another send.
 * The held buses get a data-path maximum delay of one ``clk`` period with its
   reason in the constraints, because they are stable for at least two cycles
   of the receiving clock before they are sampled.
 
-An access takes two synchronizer delays each way, about 4 to 6 ``pclk`` cycles,
-well within the 64 cycles that the interface allows.
+Local registers (ID, STATUS, SCRATCH and the AGE_PERIOD read) answer with no
+wait state. A core-side access takes 4 to 5 ``pclk`` wait states, up to 8
+behind a configuration send and about 20 with two sends ahead, well within
+the 64 cycles that the interface allows.
 
 Resets
 ------
@@ -513,23 +725,42 @@ the clocks must run while a reset is held.
 
 The synchronized core reset reaches every unit through its own ``rpt_pipe`` of
 RESET_STAGES = 2 registers, placed near the unit. The fan-out across the strip
-then has two cycles, and every unit leaves reset in the same cycle. Both
+then has two cycles, and every unit leaves reset in the same cycle, 4 cycles
+after the ``rst_n`` pin. For the same reason a reset takes 4 cycles to act, and
+results can still leave for up to 4 cycles after ``rst_n`` falls. Both
 ingresses start their port-time counters at 0 on the same edge, which is what
-the ordering needs. The SRAMs have no reset, so ``rpt_init`` sweeps all 256
-words of every bank and the 128 words of both counter macros in 256 cycles
-after a core reset. It then asks ``rpt_regs`` for the configuration, has the
-clear word sent, and enables the ingresses, whose ready outputs rise together
-through equal two-stage pipes.
+the ordering needs.
+
+The SRAMs have no reset, so after a core reset every bank writes zeros to its
+256 buckets and the counter unit clears both counter macros in 128 cycles.
+Counted from the cycle in which the units leave reset:
+
+* ``rpt_init`` asks ``rpt_regs`` for the configuration in cycle 264 (256 sweep
+  cycles and 8 of margin for the last bank write).
+* The configuration arrives 40 to 52 cycles later, depending on the ``pclk``
+  phase.
+* The clear word is sent in one cycle, and the enable rises one cycle later.
+* The enable reaches both ingresses through equal two-stage pipes, and their
+  ready outputs rise together.
+
+Ready therefore rises about 310 to 325 cycles after ``rst_n`` rises. No
+counter event is taken before the counter macros are cleared.
+
+After an APB reset alone, the synchronizers that carry CORE_READY and the armed
+flag reset low, so core-side accesses get PSLVERR for 2 to 3 ``pclk`` cycles
+until the APB side sees CORE_READY again. A transfer starts on PSEL, not only
+on the setup phase, so an access whose setup phase fell in the APB reset is
+still answered.
 
 Scan
 ----
 
-We plan 16 chains, each in one clock domain. The ``pclk`` flops form one chain
-and the ``clk`` flops are spread over the other 15, with lengths set by the
-flow. Shift runs at 100 MHz with both clocks at 10 ns. ``scan_en`` drives the SE
-pin of every ICG, so all gated clocks, bank clocks included, run during shift.
-The macros are not scanned. The RTL ties ``scan_out`` low and the flow
-stitches the chains.
+We use 16 chains, each in one clock domain. The ``pclk`` flops form one chain
+of 151 flops and the ``clk`` flops fill the other 15 with 1,079 or 1,080 each
+(the placed database of place-1). Shift runs at 100 MHz with both clocks at
+10 ns. ``scan_en`` drives the SE pin of every ICG, so all gated clocks, bank
+clocks included, run during shift. The macros are not scanned. The RTL ties
+``scan_out`` low and the flow stitches the chains.
 
 Power
 -----
@@ -552,88 +783,153 @@ Known risks
 
 * The west stream's farthest bank is the east stream's nearest. Latency is
   equal for every bank and direction, so the farthest pair sets the hop
-  budget: about 185 um per request stage and 420 um for the result hop in one
-  cycle. Only one spare stage exists.
-* The bank read-compare-write loop compares against in-flight requests from
-  both ends in the same cycle and forwards the scanner's held bucket.
+  budget: about 200 um per request stage and 425 um for the result hop in one
+  cycle. No spare stage remains.
+* The bank's compare takes its bucket from the macro or the write register in
+  the same cycle, with signatures compared against both sources before the
+  select.
 * Each launch register drives four request copies of 69 bits.
-* The group issue decision combines the per-bank age arbiter, the modulo
-  watermark compares and the credit pulse in one cycle.
 * The counter pipeline's read-modify-write with merging and forwarding must
-  hold one event a cycle on one macro.
-* The bank row fits with about 1 um between pairs.
-* Timing and power of the macros rest on the kit's abstract SRAM models, so
-  every figure that involves them is an estimate.
+  hold one event a cycle on one macro, and its merge and accept loop is still
+  near the limit.
+* Timing and power of the macros rest on the kit's abstract SRAM models, and
+  the SRAMs' Liberty is typical only, so every figure that involves them is an
+  estimate.
 
 Verification
 ------------
 
 The testbench is written from the interface specification, against a
-SystemVerilog reference model, by someone other than the RTL's author. Nothing
-listed here has been run yet.
+SystemVerilog reference model, by someone other than the RTL's author. Each
+run is selected by a plusarg, and every run checks every result, counter word
+and register read against the model.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 52 20
+   :widths: 26 56 18
 
-   * - Run or model
-     - What it shows
+   * - Run
+     - What it covers
      - Status
-   * - Ordering model (Murphi, ``make model``)
-     - Port-time order per bank with the watermark scheme and 10-bit stamps,
-       no deadlock, and the longest stamp skew
-     - to be run
-   * - Bank pipeline model (Murphi, ``make model``)
-     - Read-compare-write with forwarding, one read a cycle, scanner held
-       write and its drop, cycle by cycle
-     - to be run
    * - ``+test=workload``
-     - FIGURE glookups_per_s at least 2.4 with no stall, activity for power,
-       at each candidate Q
-     - to be run
+     - Sustained uniform traffic at one open or close a cycle, statistic reads
+       in traffic, activity for power. FIGURE glookups_per_s 2.4001 at Q = 6.
+     - pass
    * - ``+test=latency``
-     - FIGURE uncontended_latency_cycles at most 10 (9 expected) on every bank
-       and both directions, the other stream idle, AGE_PERIOD = 1
-     - to be run
+     - Every bank and both directions with the other stream idle and
+       AGE_PERIOD = 1, expecting exactly 10. FIGURE
+       uncontended_latency_cycles 10.
+     - pass
    * - ``+test=ordering``
-     - Per-flow order, both directions in one cycle and back to back, return
-       SYN-ACK without a forward SYN
-     - to be run
+     - Register map, one flow in both directions in one cycle and back to
+       back, two flows in one bucket, full bucket, SYN with FIN or RST,
+       non-TCP, return SYN-ACK without a forward SYN, a forward held at its
+       ingress against a return of the same flow in every group, and one
+       bucket hammered with both queues full
+     - pass
    * - ``+test=forward_only``
-     - Forward SYNs then data with the return port idle after reset
-     - to be run
+     - Forward traffic alone after reset, then return traffic alone
+     - pass
    * - ``+test=core_reset``
-     - Core reset in mid-traffic with credits held upstream, configuration
-       re-sent, clear word, transfer right after ready rises
-     - to be run
+     - Core reset in mid-traffic with credits held upstream and valid raised
+       during the reset, configuration re-sent, a reset in each group with
+       credit pulses in flight, aging at the programmed period afterwards
+     - pass
    * - ``+test=apb_reset``
-     - APB reset in mid-traffic, defaults re-sent, access in the first cycle
+     - APB reset alone in traffic, default re-sent, access in the first cycle
        after
-     - to be run
-   * - ``+test=apb_vs_core_reset``
-     - Core reset with an APB read and an APB write waiting, access in the
-       first cycle after
-     - to be run
+     - pass
+   * - ``+test=apb_core_reset``
+     - An AGE_PERIOD write and a statistic read caught by a core reset,
+       accesses in the first ``pclk`` cycle after it and right after ready
+     - pass
    * - ``+test=aging``
-     - Eviction bounds, scanner and requests on one bucket, one open or close
-       a cycle with aging on
-     - to be run
-   * - ``+test=even_backends``
-     - All active backends of one parity at one event a cycle
-     - to be run
+     - One open or close a cycle with AGE_PERIOD = 1, then in each group
+       requests a few cycles apart that meet visits which evict, eviction
+       bounds
+     - pass
+   * - ``+test=counter_stream``
+     - Every event on the even backends (one macro) at one event a cycle, and
+       bursts on one counter word in each macro
+     - pass
    * - ``+test=stalls``
-     - Bank writes followed by requests to two banks of one group, credit and
-       slot stalls
-     - to be run
-   * - RTL assertions in ``rpt_group``
-     - One issue per direction per cycle, credit bounds
-     - to be run
-   * - Four-state reset simulation, scan shift simulation
-     - No control output unknown after reset, every chain shifts
-     - to be run
-   * - ``signoff`` (power, ir, timing, clocks and the rest)
-     - Targets at sign-off, the bench on the netlist
-     - to be run
+     - Bursts to one group and to one bank, writes that hold a bank while
+       requests wait for its neighbours, random gaps
+     - pass
 
-Each counterexample from the models becomes a bench case. What each model
-leaves out is recorded with its result.
+The runs cover R1 to R9, R11, L1 to L3 and A2 to A5 of the design review,
+and give the activity for R12.
+
+The RTL carries these assertions, which every run checks:
+
+* ``rpt_group``: ``a_fwd_single_issue``, ``a_ret_single_issue``,
+  ``a_bank_single_read``, ``a_bank_busy``, ``a_fwd_slot_free``,
+  ``a_ret_slot_free``, ``a_fwd_credit_bound``, ``a_ret_credit_bound``,
+  ``a_event_queue_bound``, ``a_event_room``, ``a_evict_seen`` and
+  ``a_event_credit_bound``.
+* ``rpt_bank``: ``a_sweep_idle``, ``a_single_issue`` and ``a_update_lost``.
+* The ingress checks buffer overflow and the credit, slot and group hash
+  ranges, and the egress checks merge buffer overflow.
+
+The sign-off mutant check detects 29 of 30 mutants drawn from all logic and 18
+of 20 drawn from control logic. We judge the three survivors unobservable at
+the ports:
+
+* Mutants 17 and 90 change the sweeping flag of ``rpt_init``. The start-up
+  sequence is unchanged, and they only move the cycle in which ready rises,
+  within the stated bound.
+* Mutant 97 inverts the configuration-request edge in the APB side of
+  ``rpt_regs``. It only re-sends the same AGE_PERIOD value.
+
+``make model`` runs the Murphi models outside CI (rumur, C compiled with -O2
+-mcx16) and fails a model that runs past five minutes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 42 18 18
+
+   * - Model
+     - Size
+     - States
+     - Time
+   * - ``bank_pipeline``
+     - 1 bank, 2 buckets of 2 ways, 4 flows, 2 backends
+     - 1,824,942
+     - 195 s
+   * - ``ordering``
+     - Exact port time, 1 group, 1 bank, Q = 2, input buffer 2, 5-bit stamps
+     - 5,942,308
+     - 194 s
+   * - ``ordering_groups``
+     - In-order time, 2 groups of one bank
+     - 541,277
+     - 97 s
+   * - ``ordering_banks``
+     - In-order time, 1 group of 2 banks
+     - 601,727
+     - 77 s
+
+All four pass. The bank model checks table contents, counts, one entry per
+flow and that every update is written. It has been updated to the
+issue-register pipeline, and the figures above are from its run before that
+update. The updated model has not yet completed a run. The ordering models
+check order, the wrap of the stamps, a bounded wait and deadlock.
+
+The models leave out these parts:
+
+* Exact port time is checked only at 1 group and 1 bank.
+* Q is 2 and the input buffer 2, where the design has 6 and 8.
+* The port credit protocol, the skid register, egress slots, counter-event
+  back-pressure, resets, the init sweep and the counter unit are not
+  modelled.
+* Aging is a nondeterministic step.
+
+The ordering counterexamples became bench cases: O2 in the same-cycle cases
+and O1 and O3 in the held-forward cases of ``+test=ordering``. B1 has no
+directed case, because the ports cannot place a scanner visit in a given
+cycle. ``+test=aging`` covers it with requests that meet visits a few cycles
+apart at AGE_PERIOD = 1.
+
+Not yet run on the current RTL: the four-state reset simulation and the scan
+shift simulation (both passed before the issue-register change), and
+``signoff`` with its timing, power, IR drop and the bench on the netlist.
