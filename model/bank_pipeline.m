@@ -2,9 +2,11 @@
 const
   BUCKETS: 2;
   WAYS: 2;
-  FLOWS: 4;
+  FLOWS: 4;                             -- flows 0 to FLOWS-2 share bucket 0
   BACKENDS: 2;
-  COUNT_LIMIT: 4;
+  COUNT_LIMIT: 6;                       -- live entries plus the evictions of an open visit
+  ISSUE_WINDOW: 3;                      -- no issue at t after issues at t-1 and at one of t-2 .. t-ISSUE_WINDOW
+  WAIT_LIMIT: 3;                        -- cycles a change may stay unwritten after its compare
 
 type
   bucket_index_t: 0..BUCKETS-1;
@@ -12,8 +14,9 @@ type
   flow_t: 0..FLOWS-1;
   backend_t: 0..BACKENDS-1;
   count_t: 0..COUNT_LIMIT;
+  eviction_count_t: 0..WAYS;
+  wait_t: 0..WAIT_LIMIT;
   entry_state_t: enum {FREE, ACTIVE, IDLE, CLOSING};
-  direction_t: enum {FORWARD_SIDE, RETURN_SIDE};
   kind_t: enum {LOOKUP, OPEN, CLOSE};
 
   -- A FREE entry keeps its flow and backend undefined.
@@ -25,11 +28,11 @@ type
 
   bucket_t: array [way_t] of entry_t;
 
+  -- Forward and return requests differ at the bank only in the miss backend (0 on return).
   request_t: record
-    direction: direction_t;
     kind: kind_t;
     flow: flow_t;
-    backend: backend_t;                 -- proposed, forward only
+    backend: backend_t;                 -- proposed on an open, miss backend otherwise
   end;
 
   result_t: record
@@ -54,37 +57,47 @@ type
     count_event: event_t;
   end;
 
-  -- Stage 6: macro output of the read issued in the cycle before
-  read_stage_t: record
+  -- Stage 6: the bank's issue register, SRAM read in this cycle
+  issue_stage_t: record
+    valid: boolean;
+    bucket_index: bucket_index_t;
+  end;
+
+  -- Stage 7: macro output of the read in the last cycle, compared in this cycle. The request's
+  -- fields reach the bank in the compare cycle and are chosen there.
+  compare_stage_t: record
     valid: boolean;
     scanner: boolean;
     bucket_index: bucket_index_t;
-    request: request_t;
     data: bucket_t;
   end;
 
-  -- Stage 7: a request's new bucket, written in the cycle after its compare
-  decide_stage_t: record
-    valid: boolean;
-    write: boolean;
+  -- Stage 8: the write register, shared by request updates and the scanner
+  write_stage_t: record
+    request_write: boolean;             -- request update not yet written
+    scan_hold: boolean;                 -- scanner update not yet written
+    hold_compared: boolean;             -- last compare took the held scanner update
     bucket_index: bucket_index_t;
     data: bucket_t;
   end;
 
-  -- Scanner's new bucket, waiting for a cycle without a read
-  held_write_t: record
-    valid: boolean;
-    bucket_index: bucket_index_t;
-    data: bucket_t;
+  -- Scanner visit compared but not yet counted (the bank's eviction mask)
+  visit_t: record
+    pending: boolean;
+    seen: boolean;                      -- a request compared the held update
+    evictions: array [backend_t] of eviction_count_t;
   end;
 
 var
   memory: array [bucket_index_t] of bucket_t;
-  read_stage: read_stage_t;
-  decide_stage: decide_stage_t;
-  held_write: held_write_t;
+  issue_stage: issue_stage_t;
+  compare_stage: compare_stage_t;
+  write_stage: write_stage_t;
+  result_valid: boolean;                -- request result register, issued three cycles ago
   scan_pointer: bucket_index_t;
+  visit: visit_t;
   count: array [backend_t] of count_t;
+  write_wait: wait_t;
 
   -- Reference: one table updated atomically in issue order
   reference: array [bucket_index_t] of bucket_t;
@@ -156,6 +169,14 @@ begin
   endif;
 end;
 
+function empty_visit(): visit_t;
+var empty: visit_t;
+begin
+  undefine empty;
+  empty.pending := false;
+  return empty;
+end;
+
 -- OUTCOME TABLE
 function decide(bucket: bucket_t; request: request_t): decision_t;
 var
@@ -164,7 +185,6 @@ var
   match: way_t;
   free_found: boolean;
   free_way: way_t;
-  miss_backend: backend_t;
 begin
   decision.bucket := bucket;
   decision.write := false;
@@ -176,12 +196,7 @@ begin
   undefine decision.count_event.decrement;
   undefine decision.count_event.backend;
 
-  if request.direction = FORWARD_SIDE then
-    miss_backend := request.backend;
-  else
-    miss_backend := 0;
-  endif;
-  decision.result.backend := miss_backend;
+  decision.result.backend := request.backend;
 
   -- Match and first free way
   found := false;
@@ -212,7 +227,6 @@ begin
     endif;
 
   case OPEN:
-    assert request.direction = FORWARD_SIDE "open from the return side";
     if found then
       if bucket[match].state = CLOSING then
         decision.count_event.valid := true;
@@ -265,19 +279,6 @@ begin
   return aged;
 end;
 
-procedure apply_evictions(var counts: array [backend_t] of count_t; bucket: bucket_t);
-var eviction: event_t;
-begin
-  for w: way_t do
-    if bucket[w].state = IDLE then
-      eviction.valid := true;
-      eviction.decrement := true;
-      eviction.backend := bucket[w].backend;
-      apply_event(counts, eviction);
-    endif;
-  endfor;
-end;
-
 -- REFERENCE COUNTS
 function live_count(backend: backend_t): count_t;
 var total: count_t;
@@ -293,138 +294,248 @@ begin
   return total;
 end;
 
+function pending_evictions(backend: backend_t): eviction_count_t;
+begin
+  if visit.pending then
+    return visit.evictions[backend];
+  endif;
+  return 0;
+end;
+
+-- Memory under an unwritten update in the write register
+function table_matches(b: bucket_index_t): boolean;
+begin
+  if (write_stage.request_write | write_stage.scan_hold) & write_stage.bucket_index = b then
+    return same_bucket(write_stage.data, reference[b]);
+  endif;
+  return same_bucket(memory[b], reference[b]);
+end;
+
 -- ONE CLOCK CYCLE
-procedure clock(issue: boolean; request: request_t; scan_wanted: boolean);
+-- The group's issue decision is registered into stage 6 at the end of the cycle.
+procedure clock(issue: boolean; issue_bucket: bucket_index_t; request: request_t; scan_wanted: boolean);
 var
-  request_write: boolean;
-  scanner_read: boolean;
-  held_writes: boolean;
+  reading: boolean;
+  compare_request: boolean;
+  compare_scan: boolean;
+  held: boolean;
+  pending_match: boolean;
+  scan_read: boolean;
+  request_write_now: boolean;
+  hold_write: boolean;
+  written: boolean;
+  request_changes: boolean;
+  scan_change: boolean;
+  request_keep: boolean;
+  scan_superseded: boolean;
+  scan_commit: boolean;
+  scan_cancel: boolean;
+  carried: boolean;
+  index: bucket_index_t;
   base: bucket_t;
   decision: decision_t;
   expected: decision_t;
-  aged: bucket_t;
-  next_read: read_stage_t;
-  next_decide: decide_stage_t;
-  next_held: held_write_t;
-  index: bucket_index_t;
+  next_issue: issue_stage_t;
+  next_compare: compare_stage_t;
+  next_write: write_stage_t;
 begin
-  request_write := decide_stage.valid & decide_stage.write;
-  assert !(issue & request_write) "read in a write cycle";
+  reading := issue_stage.valid;
+  compare_request := compare_stage.valid & !compare_stage.scanner;
+  compare_scan := compare_stage.valid & compare_stage.scanner;
+  held := write_stage.request_write | write_stage.scan_hold;
+  pending_match := held & compare_stage.valid & write_stage.bucket_index = compare_stage.bucket_index;
+  assert !(write_stage.request_write & write_stage.scan_hold) "request and scanner updates held together";
 
-  -- Scanner takes a cycle without request read or write, one visit at a time
-  scanner_read := scan_wanted & !issue & !request_write & !held_write.valid & !(read_stage.valid & read_stage.scanner);
-  held_writes := held_write.valid & !issue & !request_write & !scanner_read;
+  -- Port schedule: a request read wins, then a held update, then the scanner
+  scan_read := scan_wanted & !held & !compare_stage.valid & !reading;
+  request_write_now := write_stage.request_write & !reading;
+  hold_write := write_stage.scan_hold & !reading;
+  written := request_write_now | hold_write;
 
-  -- Compare with forwarding
-  undefine next_decide;
-  next_decide.valid := false;
-  next_held := held_write;
-  if read_stage.valid then
-    index := read_stage.bucket_index;
-    base := read_stage.data;
-    if held_write.valid & held_write.bucket_index = index then
-      base := held_write.data;
-    endif;
-    if decide_stage.valid & decide_stage.write & decide_stage.bucket_index = index then
-      base := decide_stage.data;
-    endif;
+  assert !(write_stage.request_write & reading & (compare_scan | (compare_request & !pending_match)))
+    "request update lost";
 
-    if read_stage.scanner then
-      aged := age_bucket(base);
-      assert same_bucket(base, reference[index]) "scanner read a stale bucket";
-      apply_evictions(count, base);
-      reference[index] := aged;
-      if !same_bucket(aged, base) then
-        assert !held_write.valid "second held write";
-        next_held.valid := true;
-        next_held.bucket_index := index;
-        next_held.data := aged;
-      endif;
+  -- Compare with forwarding from the write register
+  next_write := write_stage;
+  request_changes := false;
+  scan_change := false;
+  if compare_stage.valid then
+    index := compare_stage.bucket_index;
+    if pending_match then
+      base := write_stage.data;
     else
-      assert same_bucket(base, reference[index]) "request read a stale bucket";
-      decision := decide(base, read_stage.request);
-      expected := decide(reference[index], read_stage.request);
+      base := compare_stage.data;
+    endif;
+    next_write.bucket_index := index;
+
+    if compare_scan then
+      assert same_bucket(base, reference[index]) "scanner compared a stale bucket";
+      assert !visit.pending "scanner visit while the last one is open";
+      next_write.data := age_bucket(base);
+      scan_change := !same_bucket(next_write.data, base);
+      reference[index] := next_write.data;
+      visit.pending := true;
+      visit.seen := false;
+      for backend: backend_t do
+        visit.evictions[backend] := 0;
+      endfor;
+      for w: way_t do
+        if base[w].state = IDLE then
+          visit.evictions[base[w].backend] := visit.evictions[base[w].backend] + 1;
+        endif;
+      endfor;
+    else
+      assert same_bucket(base, reference[index]) "request compared a stale bucket";
+      decision := decide(base, request);
+      expected := decide(reference[index], request);
       assert same_result(decision.result, expected.result) "result differs from reference";
       assert same_event(decision.count_event, expected.count_event) "counter event differs from reference";
       assert same_bucket(decision.bucket, expected.bucket) "new bucket differs from reference";
       apply_event(count, decision.count_event);
       reference[index] := expected.bucket;
-      next_decide.valid := true;
-      next_decide.write := decision.write;
-      next_decide.bucket_index := index;
-      next_decide.data := decision.bucket;
+      next_write.data := decision.bucket;
+      request_changes := decision.write;
+      if write_stage.scan_hold & pending_match then
+        visit.seen := true;
+      endif;
     endif;
   endif;
 
-  -- Macro port: request write, else held write, else read
-  if request_write then
-    memory[decide_stage.bucket_index] := decide_stage.data;
-    if next_held.valid & held_write.valid & held_write.bucket_index = decide_stage.bucket_index then
-      undefine next_held;
-      next_held.valid := false;
-    endif;
-  elsif held_writes then
-    memory[held_write.bucket_index] := held_write.data;
-    undefine next_held;
-    next_held.valid := false;
+  -- Write register control
+  request_keep := write_stage.request_write & reading & !compare_scan & (!compare_request | pending_match);
+  scan_superseded := write_stage.hold_compared & write_stage.request_write;
+  scan_commit := (compare_scan & !scan_change) | hold_write | scan_superseded;
+  scan_cancel := write_stage.scan_hold & !hold_write & compare_request & !pending_match;
+
+  next_write.request_write := request_changes | request_keep;
+  next_write.hold_compared := write_stage.scan_hold & !hold_write & compare_request & pending_match;
+  if compare_scan then
+    next_write.scan_hold := scan_change;
+  else
+    next_write.scan_hold := write_stage.scan_hold & !hold_write & (!compare_request | (pending_match & !request_changes));
   endif;
 
-  undefine next_read;
-  next_read.valid := false;
-  if issue then
-    next_read.valid := true;
-    next_read.scanner := false;
-    next_read.request := request;
-    next_read.bucket_index := home_bucket(request.flow);
-    next_read.data := memory[next_read.bucket_index];
-  elsif scanner_read then
-    next_read.valid := true;
-    next_read.scanner := true;
-    next_read.bucket_index := scan_pointer;
-    next_read.data := memory[scan_pointer];
+  -- Visit counted, or cancelled and made again
+  assert !(scan_commit & scan_cancel) "scanner visit counted and cancelled";
+  if scan_commit then
+    assert visit.pending "scanner visit counted twice";
+    for backend: backend_t do
+      for n: eviction_count_t do
+        if n < visit.evictions[backend] then
+          assert count[backend] > 0 "count below zero";
+          count[backend] := count[backend] - 1;
+        endif;
+      endfor;
+    endfor;
+    visit := empty_visit();
     scan_pointer := (scan_pointer + 1) % BUCKETS;
+  elsif scan_cancel then
+    assert !visit.seen "scanner visit cancelled after a request took it";
+    reference[write_stage.bucket_index] := memory[write_stage.bucket_index];
+    visit := empty_visit();
   endif;
 
-  read_stage := next_read;
-  decide_stage := next_decide;
-  held_write := next_held;
+  -- Update wait: age of the oldest unwritten change in the write register
+  carried := held & !written & !(compare_stage.valid & !pending_match);
+  if next_write.request_write | next_write.scan_hold then
+    if carried then
+      assert write_wait < WAIT_LIMIT "update held too long";
+      write_wait := write_wait + 1;
+    else
+      write_wait := 1;
+    endif;
+  else
+    write_wait := 0;
+  endif;
+
+  undefine next_compare;
+  next_compare.valid := false;
+  if reading then
+    next_compare.valid := true;
+    next_compare.scanner := false;
+    next_compare.bucket_index := issue_stage.bucket_index;
+    next_compare.data := memory[issue_stage.bucket_index];
+  elsif scan_read then
+    next_compare.valid := true;
+    next_compare.scanner := true;
+    next_compare.bucket_index := scan_pointer;
+    next_compare.data := memory[scan_pointer];
+  endif;
+
+  -- Macro port: one read or one write a cycle
+  assert !(written & (reading | scan_read)) "read and write in one cycle";
+  if written then
+    memory[write_stage.bucket_index] := write_stage.data;
+  endif;
+
+  if !(next_write.request_write | next_write.scan_hold) then
+    undefine next_write.bucket_index;
+    undefine next_write.data;
+  endif;
+
+  undefine next_issue;
+  next_issue.valid := issue;
+  if issue then
+    next_issue.bucket_index := issue_bucket;
+  endif;
+
+  result_valid := compare_request;
+  issue_stage := next_issue;
+  compare_stage := next_compare;
+  write_stage := next_write;
+end;
+
+-- ISSUE RULE
+-- The group tracks its own issues to the bank: stage 6 is the last cycle, stage 7 the one before,
+-- the result register the one before that.
+function issue_blocked(): boolean;
+var compared: boolean;
+begin
+  compared := compare_stage.valid & !compare_stage.scanner;
+  return issue_stage.valid & (compared | (ISSUE_WINDOW = 3 & result_valid));
 end;
 
 -- RULES
-ruleset flow: flow_t; kind: kind_t; backend: backend_t do
-  rule "forward request"
-    !(decide_stage.valid & decide_stage.write)
+-- A request to a bucket is issued at the group (or not), and its fields are chosen in its compare
+-- cycle. Choices that the cycle does not use are held at one value.
+function compare_uses(kind: kind_t; flow: flow_t; backend: backend_t): boolean;
+begin
+  if compare_stage.valid & !compare_stage.scanner then
+    return home_bucket(flow) = compare_stage.bucket_index;
+  endif;
+  return kind = LOOKUP & flow = 0 & backend = 0;
+end;
+
+function scanner_may_read(): boolean;
+begin
+  return !(write_stage.request_write | write_stage.scan_hold | compare_stage.valid | issue_stage.valid);
+end;
+
+ruleset bucket: bucket_index_t; kind: kind_t; flow: flow_t; backend: backend_t; scan_wanted: boolean do
+  rule "issue"
+    !issue_blocked() & compare_uses(kind, flow, backend) & (!scan_wanted | scanner_may_read())
   ==>
   var request: request_t;
   begin
-    request.direction := FORWARD_SIDE;
     request.kind := kind;
     request.flow := flow;
     request.backend := backend;
-    clock(true, request, false);
+    clock(true, bucket, request, scan_wanted);
   end;
 end;
 
-ruleset flow: flow_t; kind: kind_t do
-  rule "return request"
-    kind != OPEN & !(decide_stage.valid & decide_stage.write)
+ruleset kind: kind_t; flow: flow_t; backend: backend_t; scan_wanted: boolean do
+  rule "no issue"
+    compare_uses(kind, flow, backend) & (!scan_wanted | scanner_may_read())
   ==>
   var request: request_t;
+  var bucket: bucket_index_t;
   begin
-    undefine request;
-    request.direction := RETURN_SIDE;
     request.kind := kind;
     request.flow := flow;
-    clock(true, request, false);
-  end;
-end;
-
-ruleset scan_wanted: boolean do
-  rule "no request"
-  var request: request_t;
-  begin
-    undefine request;
-    clock(false, request, scan_wanted);
+    request.backend := backend;
+    undefine bucket;
+    clock(false, bucket, request, scan_wanted);
   end;
 end;
 
@@ -436,36 +547,33 @@ begin
     endfor;
   endfor;
   reference := memory;
-  undefine read_stage;
-  read_stage.valid := false;
-  undefine decide_stage;
-  decide_stage.valid := false;
-  undefine held_write;
-  held_write.valid := false;
+  undefine issue_stage;
+  issue_stage.valid := false;
+  undefine compare_stage;
+  compare_stage.valid := false;
+  undefine write_stage;
+  write_stage.request_write := false;
+  write_stage.scan_hold := false;
+  write_stage.hold_compared := false;
+  result_valid := false;
   scan_pointer := 0;
+  visit := empty_visit();
   for b: backend_t do
     count[b] := 0;
   endfor;
+  write_wait := 0;
 end;
 
 -- PROPERTIES
--- Memory under the held and stage-7 writes. Neither side has the stage-6 operation yet.
 invariant "table equals reference"
   forall b: bucket_index_t do
-    same_bucket(
-      (decide_stage.valid & decide_stage.write & decide_stage.bucket_index = b)
-        ? decide_stage.data
-        : ((held_write.valid & held_write.bucket_index = b) ? held_write.data : memory[b]),
-      reference[b])
+    table_matches(b)
   end;
 
 invariant "counts equal reference"
   forall backend: backend_t do
-    count[backend] = live_count(backend)
+    count[backend] = live_count(backend) + pending_evictions(backend)
   end;
-
-liveness "held write drains"
-  !held_write.valid;
 
 invariant "one entry per flow"
   forall b: bucket_index_t do
@@ -475,3 +583,6 @@ invariant "one entry per flow"
       end
     end
   end;
+
+liveness "update written"
+  !(write_stage.request_write | write_stage.scan_hold);

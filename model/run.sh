@@ -2,7 +2,7 @@
 set -u
 
 model_dir=$(cd "$(dirname "$0")" && pwd)
-build_dir=$model_dir/../build/model
+build_dir=${MODEL_BUILD_DIR:-$model_dir/../build/model}
 time_limit=300
 mkdir -p "$build_dir"
 
@@ -32,9 +32,32 @@ check() {
   echo "PASS $name: $states in $((SECONDS - start)) s"
 }
 
+# A variant that must fail with the given assertion. One thread, so that the trace is a shortest one.
+check_fails() {
+  local name=$1
+  local source=$2
+  local message=$3
+  local log=$build_dir/$name.log
+
+  rumur --threads 1 --value-type int32_t --output "$build_dir/$name.c" "$source" || return 1
+  cc -O2 -mcx16 -o "$build_dir/$name" "$build_dir/$name.c" -lpthread || return 1
+
+  timeout "$time_limit" "$build_dir/$name" > "$log" 2>&1
+  if ! grep -q "$message" "$log"; then
+    echo "FAIL $name: expected \"$message\" ($log)"
+    return 1
+  fi
+  echo "PASS $name: fails with \"$message\" ($log)"
+}
+
 failures=0
 
 check bank_pipeline "$model_dir/bank_pipeline.m" || failures=$((failures + 1))
+
+# Two-cycle issue rule: an update is overwritten before it is written
+sed -e 's/^  ISSUE_WINDOW: .*/  ISSUE_WINDOW: 2;/' \
+    "$model_dir/bank_pipeline.m" > "$build_dir/bank_pipeline_window2.m"
+check_fails bank_pipeline_window2 "$build_dir/bank_pipeline_window2.m" "request update lost" || failures=$((failures + 1))
 
 # Exact port time at one bank: order, wrap of the stamps, bounded wait
 check ordering "$model_dir/ordering.m" || failures=$((failures + 1))
