@@ -893,9 +893,14 @@ the ports:
      - States
      - Time
    * - ``bank_pipeline``
-     - 1 bank, 2 buckets of 2 ways, 4 flows, 2 backends
-     - 1,824,942
-     - 195 s
+     - Issue-register pipeline, 1 bank, 2 buckets of 2 ways, 4 flows, 2
+       backends
+     - 284,956
+     - 103 s
+   * - ``bank_pipeline`` with a two-cycle issue rule
+     - The same bank with the weaker rule, which must fail
+     - fails with a lost update
+     - under 300 s
    * - ``ordering``
      - Exact port time, 1 group, 1 bank, Q = 2, input buffer 2, 5-bit stamps
      - 5,942,308
@@ -909,10 +914,15 @@ the ports:
      - 601,727
      - 77 s
 
-All four pass. The bank model checks table contents, counts, one entry per
-flow and that every update is written. It has been updated to the
-issue-register pipeline, and the figures above are from its run before that
-update. The updated model has not yet completed a run. The ordering models
+All four pass, and the variant fails as it must. The bank model checks table
+contents, counts, one entry per flow, that no request update is lost and that
+an unwritten change is written within 3 cycles of its compare (a limit of 2
+fails). The variant shows why the issue rule looks three cycles back: with a
+two-cycle rule, an open in bucket 0 issued at cycle 0, a lookup of bucket 1 at
+cycle 2 and a request to bucket 0 at cycle 3 keep the port busy until the
+lookup's compare loads the write register over the open's insert. The bank
+model leaves out the queues, ordering, the init sweep, the eviction drain and
+the age tick. The ordering models
 check order, the wrap of the stamps, a bounded wait and deadlock.
 
 The models leave out these parts:
