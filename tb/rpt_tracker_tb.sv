@@ -1450,6 +1450,37 @@ module rpt_tracker_tb;
                          backends[lane], model.last_word[backends[lane]], waited, model.count[backends[lane]]));
   endtask
 
+  // Two counter events a cycle, forward opens and return closes, all on even backends. Their one
+  // counter macro takes about one word a cycle, so the event queues of every group fill up and the
+  // groups issue opens and closes only as event room frees. A close follows its open by at least 8
+  // forward descriptors, so that it finds the entry.
+  task automatic event_storm(input int length);
+    flow_t flow;
+    flow_t opened [$];
+    int opens;
+    int closes;
+    int sent;
+    backend_choice = 1;
+    opens = 0;
+    closes = 0;
+    while (opens < length || offers[0].size() != 0) begin
+      while (opens < length && offers[0].size() < 2) begin
+        flow = new_flow();
+        offer(0, forward_descriptor(flow, FLAG_SYN), 0);
+        opened.push_back(flow);
+        opens++;
+      end
+      sent = opens - offers[0].size();
+      while (closes < sent - 8 && offers[1].size() < 2) begin
+        offer(1, return_descriptor(opened[closes], close_flags()), 0);
+        closes++;
+      end
+      @(negedge clk);
+    end
+    backend_choice = 0;
+    wait_quiet(4000);
+  endtask
+
   // Every counter event goes to the even backends, which share one counter macro.
   task automatic test_counter_stream();
     watchdog_cycles = 45000;
@@ -1465,6 +1496,7 @@ module rpt_tracker_tb;
     backend_choice = 0;
     for (int round = 0; round < 60; round++)
       counter_word_burst();
+    event_storm(3000);
     finish_run();
   endtask
 
