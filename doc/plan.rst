@@ -871,15 +871,22 @@ The RTL carries these assertions, which every run checks:
 * The ingress checks buffer overflow and the credit, slot and group hash
   ranges, and the egress checks merge buffer overflow.
 
-The sign-off mutant check detects 29 of 30 mutants drawn from all logic and 18
-of 20 drawn from control logic. We judge the three survivors unobservable at
-the ports:
+The sign-off mutant check on the RTL with the issue register detects 29 of 30
+mutants drawn from all logic and 16 of 20 drawn from control logic (bars 85%
+and 70%). The bench's port outputs were compared cycle by cycle with and
+without each survivor over all ten runs, and we judge the five survivors
+unobservable at the ports:
 
-* Mutants 17 and 90 change the sweeping flag of ``rpt_init``. The start-up
-  sequence is unchanged, and they only move the cycle in which ready rises,
-  within the stated bound.
-* Mutant 97 inverts the configuration-request edge in the APB side of
-  ``rpt_regs``. It only re-sends the same AGE_PERIOD value.
+* Two mutants keep the sweeping flag of ``rpt_init`` from falling. The core
+  then asks for its configuration every 512 cycles and receives the same
+  AGE_PERIOD, which costs a few APB wait states within the stated bound.
+* One mutant inverts the configuration-request edge in the APB side of
+  ``rpt_regs``. The configuration arrives one ``pclk`` cycle later, so ready
+  rises 12 core cycles later, within the stated start-up bound.
+* One mutant removes the reset of a bank's issue register. The stale issue
+  lasts one reset cycle and writes a bucket that the init sweep clears.
+* One mutant lets a counter pipeline pop with no valid slot. It reads word 0
+  with a zero change, writes nothing and sends no stream word.
 
 ``make model`` runs the Murphi models outside CI (rumur, C compiled with -O2
 -mcx16) and fails a model that runs past five minutes:
