@@ -1,0 +1,55 @@
+# RPT connection tracker
+
+`rpt_tracker` is the return-path connection tracker of a load-balancing switch: one instance per packet pipeline. It takes one forward descriptor (client to VIP) and one return descriptor (server to client) per 1.2 GHz cycle, looks both up in a 16,384-connection flow table held in 16 SRAM banks, opens connections on a forward SYN and closes them on FIN or RST from either side, and streams active-connection counts for 1,024 backends to the backend selector. It is implemented flat in ASAP7 with OpenROAD-flow-scripts and the project's own Tcl hooks.
+
+![placed layout](runs/img/placed.png)
+
+The picture is the placed design of run place-1 (banks along the north edge in face-to-face pairs, group logic in the south band, forward side west, return side east).
+
+## Status
+
+The design is **not signed off**. RTL, bench and models pass; the design has been placed but not yet taken through clock tree, routing and a whole sign-off run. Open items are listed in `signoff/pending`.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Core clock | 1.2 GHz (833 ps) at SS with OCV | placed WNS -384 ps (not met) | place-1 |
+| Throughput | 2.4 G lookups/s | 2.4001 | bench `+test=workload` |
+| Uncontended latency | at most 10 cycles, every bank and direction | 10 | bench `+test=latency` |
+| Cells | about 50,000 (ceiling 100,000) | 83,247 after synthesis | place-1 |
+| Utilization at start | 52% | 49.8% after synthesis | place-1 |
+| SLVT share | at most 32% of cells | 0% | place-1 |
+| Static IR drop | at most 3% per rail | not measured by sign-off yet | |
+| Routing layers | signals M1 to M7, power M8 and M9 | not routed yet | |
+| Hold at SS and FF | no violation | not measured after the clock tree yet | |
+
+## Tools
+
+The project needs these tools on the machine; `.ci/run` stops if one is missing:
+
+- `signoff`, the sign-off command (`signoff help`). Only its `SIGNOFF PASS` counts as signed off.
+- OpenROAD-flow-scripts at `$FLOW_HOME` (default `/opt/orfs/flow`) with `openroad`, `yosys` (with `read_slang`) and `klayout`.
+- Verilator 5 for the bench, Icarus Verilog for the four-state reset simulation.
+- `rumur` (Debian package) for `make model`.
+
+## Use
+
+| Command | What it does |
+|---|---|
+| `make ci` | The test command: lock, design, bench, coverage and mutant checks; the flow through placement with its checks; the early sign-off on the placed database |
+| `make bench` | The bench on the RTL through `signoff run --only design,bench` |
+| `make debug` | A Verilator build of the bench for one run by hand (`build/debug/Vrpt_tracker_tb +test=NAME +period_ns=0.8333`) |
+| `make model` | The Murphi models of ordering and of the bank pipeline |
+| `make synth floorplan place` | Flow stages; each database is kept under `build/flow/results` |
+| `make checks` | The project's own checks (reset X check, scan shift, utilization, SLVT share, clock skew) |
+
+`build/` may be a link to a cache folder. Every result is rebuilt from the committed files.
+
+## Layout of the repository
+
+- `rtl/`: the RTL, one module per file; `sim/`: simulation models of the SRAM macros and the clock gate.
+- `tb/`: the self-checking bench and its reference model; the reset and scan benches of the own checks.
+- `model/`: Murphi models.
+- `constraints/`: SDC for the `func` and `shift` modes.
+- `flow/`: ORFS configuration and hooks; `scripts/`: own checks.
+- `signoff/`: sign-off configuration, locked limits and the pending list.
+- `doc/`: the plan, the interface and the design review; `runs/`: run records.
