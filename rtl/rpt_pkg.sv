@@ -112,11 +112,31 @@ package rpt_pkg;
     key_hash = crc;
   endfunction
 
-  // Port-time order: a is older than b
+  // Unsigned x < y as a comparison tree, so that no carry chain is built
+  function automatic logic less_than(input logic [TIME_BITS-2:0] x, input logic [TIME_BITS-2:0] y);
+    logic [15:0] less;
+    logic [15:0] equal;
+    less = '0;
+    equal = '1;
+    for (int i = 0; i < TIME_BITS - 1; i++) begin
+      less[i] = !x[i] && y[i];
+      equal[i] = x[i] == y[i];
+    end
+    for (int span = 1; span < 16; span = span * 2) begin
+      for (int i = 0; i < 16; i = i + 2 * span) begin
+        less[i] = less[i + span] || (equal[i + span] && less[i]);
+        equal[i] = equal[i + span] && equal[i];
+      end
+    end
+    less_than = less[0];
+  endfunction
+
+  // Port-time order: a is older than b when (b - a) mod 2^TIME_BITS lies in 1 .. 2^(TIME_BITS-1) - 1
   function automatic logic time_before(input logic [TIME_BITS-1:0] a, input logic [TIME_BITS-1:0] b);
-    logic [TIME_BITS-1:0] distance;
-    distance = b - a;
-    time_before = (distance != '0) && !distance[TIME_BITS-1];
+    if (a[TIME_BITS-1] == b[TIME_BITS-1])
+      time_before = less_than(a[TIME_BITS-2:0], b[TIME_BITS-2:0]);
+    else
+      time_before = less_than(b[TIME_BITS-2:0], a[TIME_BITS-2:0]);
   endfunction
 
 endpackage
