@@ -45,5 +45,6 @@ ci-function:
 ci-flow: flow-ci
 
 ci-early:
-	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff-ci-early
+	signoff run $(CONFIG) --early $(CI_DB) --out build/signoff-ci-early
+
 include scripts/checks.mk

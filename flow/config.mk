@@ -35,11 +35,13 @@ export SYNTH_SLANG_ARGS = --no-implicit-memories
 export SYNTH_HIERARCHICAL = 0
 export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
-export ASAP7_USE_VT = LVT RVT
+# LVT comes first, so flops, taps and the clock tree are LVT. SLVT is held back until timing repair at
+# placement (flow.mk), so that only the paths that still miss take it.
+export ASAP7_USE_VT = LVT RVT SLVT
 export ABC_CLOCK_PERIOD_IN_PS = 833
 
 # FLOORPLAN
-export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/check_timing.tcl
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_setup.tcl
 export DIE_AREA = 0 0 526.77 132.84
 export CORE_AREA = 1.08 1.08 525.69 131.76
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
@@ -54,6 +56,7 @@ export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # PLACEMENT
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/place_regions.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export IO_PLACER_H = M4
@@ -61,8 +64,29 @@ export IO_PLACER_V = M5
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.55
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/check_timing.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/check_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/check_placed.tcl
+
+# CLOCK TREE
+# The tree step's own repair would time ports against the ideal clock, so repair follows in cts_repair.tcl
+# after the constraints are read again on the built tree. Levels are balanced across the clock gates.
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_setup.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
+# REPAIR AFTER THE TREE
+# Hold is repaired with 20 ps to spare for the change from estimated to extracted wires. Total slack is
+# repaired on the worst tenth of the failing endpoints only, as at placement: the whole set ran at about a
+# hundred endpoints a minute.
+export HOLD_SLACK_MARGIN = 20
+export TNS_END_PERCENT = 10
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_setup.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_report.tcl
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2

@@ -1,17 +1,22 @@
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK := build/flow
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/rpt_tracker/base
 
 # The platform sets DONT_USE_CELLS after the design config is read, so the list goes on the command line.
 # DFFHQx4 has no scan twin and is kept out of synthesis.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
+# Synthesis and the floorplan's repair map to LVT and RVT. SLVT is left to timing repair from placement on.
+synth floorplan: FLOW_DONT_USE += *_ASAP7_75t_SL
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
-  DONT_USE_CELLS='$(FLOW_DONT_USE)'
+  DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ARGS)
 
-.PHONY: synth floorplan place flow-ci flow-image check-floorplan check-floorplan-test
+.PHONY: synth floorplan place cts grt route final flow-ci flow-ci-place flow-image check-floorplan check-floorplan-test
 
 # STAGES
+# Each stage keeps its database under $(FLOW_RESULTS): 3_place, 4_cts, 5_1_grt, 5_route, 6_final.
 synth:
 	$(ORFS) synth
 
@@ -21,26 +26,59 @@ floorplan: synth
 place: floorplan
 	$(ORFS) place
 
+cts: place
+	$(ORFS) cts
+
+grt: cts
+	$(ORFS) grt
+
+route: grt
+	$(ORFS) route
+
+final: route
+	$(ORFS) final
+
 # Any ORFS target, to restart from one step: make flow-do-3_3_place_gp, make flow-clean_place
 flow-%:
 	$(ORFS) $*
 
 # CHECKS
-check-floorplan: place
-	openroad -exit -no_splash scripts/check_floorplan.tcl
+CHECK_DB ?= $(FLOW_RESULTS)/3_place.odb
+
+check-floorplan:
+	test -f $(CHECK_DB)
+	CHECK_DB=$(CHECK_DB) openroad -exit -no_splash scripts/check_floorplan.tcl
 
 # The check must fail on a placed database with a turned bank, a pin on the wrong edge and a broken chain.
-check-floorplan-test: place
-	openroad -exit -no_splash tests/cases/floorplan_bad.tcl
-	CHECK_DB=build/flow/check/floorplan_bad.odb openroad -exit -no_splash scripts/check_floorplan.tcl \
-	  > build/flow/check/floorplan_bad.log 2>&1; test $$? -ne 0
-	grep -q "bank 4 is R0" build/flow/check/floorplan_bad.log
-	grep -q "pin ret_in_valid is on the west side" build/flow/check/floorplan_bad.log
-	grep -q "scan chain 0 is broken" build/flow/check/floorplan_bad.log
+check-floorplan-test:
+	test -f $(CHECK_DB)
+	CHECK_DB=$(CHECK_DB) BAD_DB=$(FLOW_WORK)/check/floorplan_bad.odb openroad -exit -no_splash tests/cases/floorplan_bad.tcl
+	CHECK_DB=$(FLOW_WORK)/check/floorplan_bad.odb openroad -exit -no_splash scripts/check_floorplan.tcl \
+	  > $(FLOW_WORK)/check/floorplan_bad.log 2>&1; test $$? -ne 0
+	grep -q "bank 4 is R0" $(FLOW_WORK)/check/floorplan_bad.log
+	grep -q "pin ret_in_valid is on the west side" $(FLOW_WORK)/check/floorplan_bad.log
+	grep -q "scan chain 0 is broken" $(FLOW_WORK)/check/floorplan_bad.log
 
-flow-ci: place check-floorplan check-floorplan-test
+# CI
+# CI stops after global placement: the constraint, macro and supply checks have all run by then, and the
+# placed cells already show the floorplan, pins and chains. Its placement is only checked, never timed, so
+# the floorplan's timing repair, timing-driven placement and the stage reports are left out.
+CI_DB = $(FLOW_RESULTS)/3_3_place_gp.odb
+
+flow-ci-place: FLOW_ARGS = SKIP_REPORT_METRICS=1 REMOVE_ABC_BUFFERS=1 GPL_TIMING_DRIVEN=0
+flow-ci-place: floorplan
+	$(ORFS) $(CURDIR)/$(CI_DB)
+
+flow-ci: flow-ci-place
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-test CHECK_DB=$(CI_DB)
 
 # LAYOUT PICTURE
-flow-image: place
-	openroad -exit -no_splash flow/save_image.tcl
-	klayout -zz -r flow/save_image.py -rd def_file=build/flow/3_place.def -rd png_file=build/flow/rpt_tracker_placed.png
+# make flow-image IMAGE_STAGE=5_route for the routed layout
+IMAGE_STAGE ?= 3_place
+
+flow-image:
+	test -f $(FLOW_RESULTS)/$(IMAGE_STAGE).odb
+	IMAGE_DB=$(FLOW_RESULTS)/$(IMAGE_STAGE).odb IMAGE_DEF=$(FLOW_WORK)/$(IMAGE_STAGE).def \
+	  openroad -exit -no_splash flow/save_image.tcl
+	klayout -zz -r flow/save_image.py -rd def_file=$(FLOW_WORK)/$(IMAGE_STAGE).def \
+	  -rd png_file=$(FLOW_WORK)/rpt_tracker_$(IMAGE_STAGE).png

@@ -1,2 +1,2 @@
-read_db build/flow/results/asap7/rpt_tracker/base/3_place.odb
-write_def build/flow/3_place.def
+read_db $::env(IMAGE_DB)
+write_def $::env(IMAGE_DEF)

@@ -110,23 +110,45 @@ foreach inst $counters {
 }
 
 # KEEP-OUTS
-# No standard cell comes nearer a macro than the row halo.
+# No row and no standard cell comes nearer a macro than the row halo. A global placement (CI stops there)
+# has its cells between the rows, so its cells are judged only once every cell sits on a row.
 set halo [ord::microns_to_dbu [dict get $settings MACRO_ROWS_HALO_X]]
 set macros [concat [dict values $banks] $counters]
-set intruders {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
+proc in_keep_out {box macro halo} {
+  set keep [$macro getBBox]
+  return [expr {[$box xMax] > [$keep xMin] - $halo && [$box xMin] < [$keep xMax] + $halo &&
+                [$box yMax] > [$keep yMin] - $halo && [$box yMin] < [$keep yMax] + $halo}]
+}
+set row_origins {}
+foreach row [$block getRows] {
+  dict set row_origins [[$row getBBox] yMin] 1
   foreach macro $macros {
-    set keep [$macro getBBox]
-    if {[$box xMax] > [$keep xMin] - $halo && [$box xMin] < [$keep xMax] + $halo &&
-        [$box yMax] > [$keep yMin] - $halo && [$box yMin] < [$keep yMax] + $halo} {
-      dict incr intruders [$macro getName]
+    if {[in_keep_out [$row getBBox] $macro $halo]} {
+      fail "row [$row getName] reaches into the keep-out of [$macro getName]"
     }
   }
 }
-dict for {macro count} $intruders {
-  fail "$count cells lie in the keep-out of $macro"
+set off_rows 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && ![dict exists $row_origins [[$inst getBBox] yMin]]} {
+    incr off_rows
+  }
+}
+if {$off_rows == 0} {
+  set intruders {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    foreach macro $macros {
+      if {[in_keep_out [$inst getBBox] $macro $halo]} {
+        dict incr intruders [$macro getName]
+      }
+    }
+  }
+  dict for {macro count} $intruders {
+    fail "$count cells lie in the keep-out of $macro"
+  }
+} else {
+  puts "Keep-outs: $off_rows cells are not on rows yet, so only the rows were judged"
 }
 
 # PIN SIDES

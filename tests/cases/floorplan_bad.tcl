@@ -1,6 +1,6 @@
 # A placed database with three floorplan faults for the floorplan check to find: bank 4 turned to R0,
 # ret_in_valid moved to the west edge, and the last flop of scan chain 0 cut out of the chain.
-read_db build/flow/results/asap7/rpt_tracker/base/3_place.odb
+read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 
 foreach inst [$block getInsts] {
@@ -26,5 +26,5 @@ set scan_out [$block findBTerm {scan_out[0]}]
 $scan_out disconnect
 $scan_out connect [odb::dbNet_create $block floating_scan_out]
 
-file mkdir build/flow/check
-write_db build/flow/check/floorplan_bad.odb
+file mkdir [file dirname $::env(BAD_DB)]
+write_db $::env(BAD_DB)

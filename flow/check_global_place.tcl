@@ -1,0 +1,2 @@
+source $::env(FLOW_DIR)/check_timing.tcl
+source $::env(FLOW_DIR)/check_supply.tcl
