@@ -28,3 +28,13 @@ the fast corner with 8 ps. Areas are standard cells plus macros.
      - not run
      - 34,129 (synthesis)
      - `place_1.rst`
+   * - place-2
+     - a8cd514
+     - detailed placement
+     - -0.41
+     - -0.0005
+     - -10.9 (ideal clocks)
+     - not routed
+     - not run
+     - 34,215 (synthesis)
+     - `place_2.rst`

@@ -2,22 +2,22 @@
 
 `rpt_tracker` is the return-path connection tracker of a load-balancing switch: one instance per packet pipeline. It takes one forward descriptor (client to VIP) and one return descriptor (server to client) per 1.2 GHz cycle, looks both up in a 16,384-connection flow table held in 16 SRAM banks, opens connections on a forward SYN and closes them on FIN or RST from either side, and streams active-connection counts for 1,024 backends to the backend selector. It is implemented flat in ASAP7 with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![placed layout](runs/img/placed.png)
+![placed layout](runs/img/place_2.png)
 
-The picture is the placed design of run place-1 (banks along the north edge in face-to-face pairs, group logic in the south band, forward side west, return side east).
+The picture is the cell density of run place-2 after detailed placement: the 16 flow banks (grey) along the north edge in face-to-face pairs with their logic in the channels, the counter macros in the west zone, the group logic in the south band, the forward side west and the return side east.
 
 ## Status
 
-The design is **not signed off**. RTL, bench and models pass; the design has been placed but not yet taken through clock tree, routing and a whole sign-off run. Open items are listed in `signoff/pending`.
+The design is **not signed off**. The RTL, the bench, the models and the CI checks pass, and placed timing at the slow corner is within 1 ps of the 833 ps clock (run place-2). The clock tree, routing and a whole sign-off run are still to come; the open items are listed in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.2 GHz (833 ps) at SS with OCV | placed WNS -384 ps (not met) | place-1 |
+| Core clock | 1.2 GHz (833 ps) at SS with OCV | placed WNS -0.41 ps with ideal clocks; not routed | place-2 |
 | Throughput | 2.4 G lookups/s | 2.4001 | bench `+test=workload` |
 | Uncontended latency | at most 10 cycles, every bank and direction | 10 | bench `+test=latency` |
-| Cells | about 50,000 (ceiling 100,000) | 83,247 after synthesis | place-1 |
-| Utilization at start | 52% | 49.8% after synthesis | place-1 |
-| SLVT share | at most 32% of cells | 0% | place-1 |
+| Cells | about 50,000 (ceiling 100,000) | 82,295 after synthesis | place-2 |
+| Utilization at start | 52% | 52.4% at floorplan | place-2 |
+| SLVT share | at most 32% of cells | 1.0% after placement | place-2 |
 | Static IR drop | at most 3% per rail | not measured by sign-off yet | |
 | Routing layers | signals M1 to M7, power M8 and M9 | not routed yet | |
 | Hold at SS and FF | no violation | not measured after the clock tree yet | |
