@@ -59,6 +59,26 @@ The own checks passed on this database: ``check_floorplan.tcl`` (16 chains of
 151, 1,108 and 1,109 flops, macro orientation, pin sides, keep-outs, layers),
 ``check_utilization.tcl`` and ``check_slvt.tcl``.
 
+The worst setup path, from the detailed placement report (SS, times in ps)::
+
+   Startpoint: gen_group[3].u_group.gen_bank[3].u_bank.u_sram.u_macro
+   Endpoint: gen_group[3].u_group.gen_bank[3].u_bank.write_bucket[64]
+      239.80  239.80 ^ u_sram.u_macro/rd_out[114] (fakeram_256x128)
+       52.80  294.20 v XNOR2x2_ASAP7_75t_R
+       43.77  337.99 v OR4x1_ASAP7_75t_L
+       55.38  393.40 v OR5x1_ASAP7_75t_L
+       55.77  449.22 v OR5x1_ASAP7_75t_L
+       79.82  529.10 v OR5x1_ASAP7_75t_R
+       27.73  556.88 ^ AOI21x1_ASAP7_75t_R
+      ...
+       29.07  785.35 v AO21x1_ASAP7_75t_L
+              785.03   data required time
+               -0.41   slack (VIOLATED)
+
+It is the signature compare of a read bucket (an XNOR and a wide OR tree)
+followed by the hit decision and the write-register select, so the clock-tree
+and route stages start with no margin on this path.
+
 Diagnosis
 ---------
 

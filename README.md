@@ -12,12 +12,12 @@ The design is **not signed off**. The RTL, the bench, the models and the CI chec
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.2 GHz (833 ps) at SS with OCV | placed WNS -0.41 ps with ideal clocks; not routed | place-2 |
-| Throughput | 2.4 G lookups/s | 2.4001 | bench `+test=workload` |
-| Uncontended latency | at most 10 cycles, every bank and direction | 10 | bench `+test=latency` |
-| Cells | about 50,000 (ceiling 100,000) | 82,295 after synthesis | place-2 |
-| Utilization at start | 52% | 52.4% at floorplan | place-2 |
-| SLVT share | at most 32% of cells | 1.0% after placement | place-2 |
+| Core clock | 1.2 GHz (833 ps) at SS with OCV | placed WNS -0.41 ps with ideal clocks; not routed | place-2 (a8cd514) |
+| Throughput | 2.4 G lookups/s | 2.4001 | bench `+test=workload` (a8cd514) |
+| Uncontended latency | at most 10 cycles, every bank and direction | 10 | bench `+test=latency` (a8cd514) |
+| Cells | about 50,000 (ceiling 100,000) | 82,295 after synthesis | place-2 (a8cd514) |
+| Utilization at start | 52% | 52.4% at floorplan | place-2 (a8cd514) |
+| SLVT share | at most 32% of cells | 1.0% after placement | place-2 (a8cd514) |
 | Static IR drop | at most 3% per rail | not measured by sign-off yet | |
 | Routing layers | signals M1 to M7, power M8 and M9 | not routed yet | |
 | Hold at SS and FF | no violation | not measured after the clock tree yet | |
