@@ -9,7 +9,8 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 # Synthesis and the floorplan's repair map to LVT and RVT. SLVT is left to timing repair from placement on.
 synth floorplan: FLOW_DONT_USE += *_ASAP7_75t_SL
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+# The ORFS makefile runs its steps one at a time; -j1 keeps a parallel caller (make ci) from overlapping them.
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ARGS)
 
