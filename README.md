@@ -35,11 +35,11 @@ The project needs these tools on the machine; `.ci/run` stops if one is missing:
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: lock, design, bench, coverage and mutant checks; the flow through placement with its checks; the early sign-off on the placed database |
+| `make ci` | The test command (about 13 minutes): lock, design, bench, coverage and mutant checks; the flow through global placement with its constraint, macro, supply and floorplan checks; the early sign-off on that database |
 | `make bench` | The bench on the RTL through `signoff run --only design,bench` |
 | `make debug` | A Verilator build of the bench for one run by hand (`build/debug/Vrpt_tracker_tb +test=NAME +period_ns=0.8333`) |
 | `make model` | The Murphi models of ordering and of the bank pipeline |
-| `make synth floorplan place` | Flow stages; each database is kept under `build/flow/results` |
+| `make synth floorplan place` | Flow stages; each database is kept under `build/flow/results` (`cts`, `grt`, `route` and `final` exist but are not yet working) |
 | `make checks` | The project's own checks (reset X check, scan shift, utilization, SLVT share, clock skew) |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the committed files.
