@@ -219,3 +219,54 @@ that the change brings, each with its cover.
      - The deferred write and the three-cycle rule above were chosen instead,
        because they block a bank only after two issues.
      - ``+test=workload`` (2.4001)
+
+A review of this change by a reviewer who had only the requirements, the plan
+and the interface found no serious fault. It worked three requests in a row
+to one bank, issues every other cycle, a scanner visit meeting a request, the
+credit loop, the queue slots, the stamp bound and the latency through the
+plan, and each held. Its minor findings follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A6
+     - The throughput figure could hide a single stall, because the measured
+       window is not tied to the launches.
+     - Minor
+     - None needed in the design. At 0.8333 ns one lost launch in 32,000
+       descriptors gives 2.39996, below the goal, so a stall fails the run.
+       Counting blocked launches in the bench is still open.
+     - ``+test=workload``
+   * - A7
+     - A forward and a return of one flow that reach their ports in the same
+       cycle meet at one bank. The return issues a cycle later and its result
+       takes 11 cycles, although neither saw queued traffic.
+     - Minor
+     - The interface counts a request from the other port to the same bank
+       in the same cycle as contention, which the latency bound does not
+       cover. The latency run sends one descriptor at a time.
+     - ``+test=latency``, ``+test=ordering``
+   * - A8
+     - The scanner reads only in a cycle with no request compare, so the
+       compare-stage bucket is never forwarded to a scanner read. That input
+       of the forwarding multiplexer is never selected, and the bank model's
+       case B1 cannot occur under this rule.
+     - Minor
+     - Open. Either the input or the "no request compare" condition is to be
+       removed, and the bank model rerun against the rule kept.
+     - ``make model`` after the change
+   * - A9
+     - The event-room flags allow two reservations a cycle at six of eight
+       entries. A flag taken from the count of the previous cycle would let
+       four reservations in over two cycles and overflow the queue.
+     - Minor
+     - The flags must come from the count after the cycle's own grants. The
+       RTL's assertion on the queue bound checks it.
+     - Assertion ``a_event_queue_bound``, the event storm in
+       ``+test=counter_stream``

@@ -522,7 +522,8 @@ at its input port to the cycle in which its result's valid is at the output
 port. It equals the number of register stages between the two ports. Without
 contention it is exactly 10 cycles for every bank and both directions, which
 is the bound. A descriptor meets no contention when no other descriptor was
-accepted on either port in the 16 cycles before it. The aging scanner never
+accepted on either port in the 16 cycles before it or in its own cycle on the
+other port. The aging scanner never
 adds a cycle to a request, whatever the setting of AGE_PERIOD.
 
 Contention can add cycles. A request can wait for an older request of either
