@@ -70,11 +70,12 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/check_placed.tcl
 
 # CLOCK TREE
 # The tree step's own repair would time ports against the ideal clock, so repair follows in cts_repair.tcl
-# after the constraints are read again on the built tree. Levels are balanced across the clock gates.
+# after the constraints are read again on the built tree. The clock gates are moved from the tree builder's
+# macro tree onto the register tree there (cts_gates.tcl).
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_setup.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
 # REPAIR AFTER THE TREE

@@ -3,6 +3,9 @@ foreach {iterm net} $::sram_clock_pins {
   $iterm connect $net
 }
 
+# CLOCK GATES
+source $::env(FLOW_DIR)/cts_gates.tcl
+
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the mean clock arrival at the registers, which the built tree sets.
 set ::clock_tree_built 1

@@ -18,3 +18,12 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "Took [expr {[llength $::sram_clock_pins] / 2}] SRAM clock pins off their gates"
+
+# SCAN ENABLE TREE
+# The functional constraints hold scan_en at 0, so repair skips its net, which reaches every scan flop and
+# clock gate. The case analysis is lifted for this one repair so that the net gets its buffer tree.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+puts "scan_en drives [llength [[[[ord::get_db_block] findBTerm scan_en] getNet] getITerms]] pins"

@@ -38,3 +38,13 @@ the fast corner with 8 ps. Areas are standard cells plus macros.
      - not run
      - 34,215 (synthesis)
      - `place_2.rst`
+   * - cts-trial
+     - 33e1ec1
+     - clock tree, not repaired
+     - -287 (before repair)
+     - -315
+     - not measured
+     - did not converge (first attempt)
+     - not run
+     - not measured
+     - `cts_trial.rst`
