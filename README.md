@@ -8,7 +8,7 @@ The picture is the cell density of run place-2 after detailed placement: the 16 
 
 ## Status
 
-The design is **not signed off**. The RTL, the bench, the models and the CI checks pass, and placed timing at the slow corner is within 1 ps of the 833 ps clock (run place-2). The clock tree, routing and a whole sign-off run are still to come; the open items are listed in `signoff/pending`.
+The design is **not signed off**. The RTL, the bench, the models and the CI checks pass, and placed timing at the slow corner is within 1 ps of the 833 ps clock (run place-2). The clock tree has been tried (run cts-trial) but not yet repaired, and routing and a whole sign-off run are still to come; the open items are listed in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -21,6 +21,7 @@ The design is **not signed off**. The RTL, the bench, the models and the CI chec
 | Static IR drop | at most 3% per rail | not measured by sign-off yet | |
 | Routing layers | signals M1 to M7, power M8 and M9 | not routed yet | |
 | Hold at SS and FF | no violation | not measured after the clock tree yet | |
+| Port-register skew | within 41.7 ps of the mean clk arrival | 26.8 ps at SS, 26.1 ps at FF, before repair | cts-trial (33e1ec1) |
 
 ## Tools
 
