@@ -54,18 +54,29 @@ set_output_delay {*}$apb -max 5000 [get_ports {apb_prdata[*] apb_pready apb_pslv
 set_output_delay {*}$apb -min 0 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 
 # SCAN
-set scan_budget [expr {0.5 * 833.3}]
-set_input_delay {*}$core -max $scan_budget [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$core -max $scan_budget [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+# Chains 0 to 14 hold clk registers and chain 15 the pclk registers (plan, Scan), so each scan port
+# counts from the clock of its chain, with half that clock's period for the tester.
+set core_scan_budget [expr {0.5 * 833.3}]
+set apb_scan_budget [expr {0.5 * 10000}]
+set core_scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay {*}$core -max $core_scan_budget $core_scan_inputs
+set_input_delay {*}$core -min 0 $core_scan_inputs
+set_output_delay {*}$core -max $core_scan_budget $core_scan_outputs
+set_output_delay {*}$core -min 0 $core_scan_outputs
+set_input_delay {*}$apb -max $apb_scan_budget [get_ports {scan_in[15]}]
+set_input_delay {*}$apb -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$apb -max $apb_scan_budget [get_ports {scan_out[15]}]
+set_output_delay {*}$apb -min 0 [get_ports {scan_out[15]}]
 
 # RESETS
 # rst_n and presetn are asynchronous and reach only their two-flop synchronizers. Each gets a zero input
 # delay on its own clock so that the synchronizer is a constrained endpoint, and is bounded to one period
 # of that clock with no hold check.
-set_input_delay {*}$core 0 [get_ports rst_n]
-set_input_delay {*}$apb 0 [get_ports presetn]
+# The delay counts from the clock's source, not from the mean arrival at the registers: the bound is on the
+# wire from the pin to the synchronizer, and -ignore_clock_latency leaves the tree out at the far end too.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock pclk 0 [get_ports presetn]
 set_max_delay 833.3 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]

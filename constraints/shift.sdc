@@ -32,25 +32,30 @@ set apb [at_mean_arrival pclk]
 set half [expr {0.5 * 10000}]
 
 # CORE DOMAIN PORTS
-set core_inputs [get_ports {fwd_in_valid fwd_in_data[*] ret_in_valid ret_in_data[*] scan_en scan_in[*]}]
-set core_outputs [get_ports {fwd_in_credit fwd_in_ready fwd_res_valid fwd_res_data[*] ret_in_credit ret_in_ready ret_sts_valid ret_sts_data[*] cnt_valid cnt_data[*] scan_out[*]}]
+# Chains 0 to 14 hold clk registers and chain 15 the pclk registers (plan, Scan): each scan port
+# counts from the clock of its chain.
+set core_inputs [get_ports {fwd_in_valid fwd_in_data[*] ret_in_valid ret_in_data[*] scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set core_outputs [get_ports {fwd_in_credit fwd_in_ready fwd_res_valid fwd_res_data[*] ret_in_credit ret_in_ready ret_sts_valid ret_sts_data[*] cnt_valid cnt_data[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 set_input_delay {*}$core -max $half $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max $half $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
-# APB
-set_input_delay {*}$apb -max $half [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-set_input_delay {*}$apb -min 0 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-set_output_delay {*}$apb -max $half [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
-set_output_delay {*}$apb -min 0 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+# APB DOMAIN PORTS
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] scan_in[15]}]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr scan_out[15]}]
+set_input_delay {*}$apb -max $half $apb_inputs
+set_input_delay {*}$apb -min 0 $apb_inputs
+set_output_delay {*}$apb -max $half $apb_outputs
+set_output_delay {*}$apb -min 0 $apb_outputs
 
 # RESETS
 # rst_n and presetn stay asynchronous in shift and reach only their synchronizers. Each gets a zero input
 # delay on its own clock so that the synchronizer is a constrained endpoint, and keeps a bound of one
 # shift period with no hold check.
-set_input_delay {*}$core 0 [get_ports rst_n]
-set_input_delay {*}$apb 0 [get_ports presetn]
+# The delay counts from the clock's source: the bound is on the wire from the pin to the synchronizer.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock pclk 0 [get_ports presetn]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 

@@ -755,8 +755,8 @@ still answered.
 Scan
 ----
 
-We use 16 chains, each in one clock domain. The ``pclk`` flops form one chain
-of 151 flops and the ``clk`` flops fill the other 15 with 1,079 or 1,080 each
+We use 16 chains, each in one clock domain. The ``pclk`` flops form chain 15
+(``scan_in[15]`` to ``scan_out[15]``), of 151 flops, and the ``clk`` flops fill the other 15 with 1,079 or 1,080 each
 (the placed database of place-1). Shift runs at 100 MHz with both clocks at
 10 ns. ``scan_en`` drives the SE pin of every ICG, so all gated clocks, bank
 clocks included, run during shift. The macros are not scanned. The RTL ties
