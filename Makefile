@@ -47,4 +47,14 @@ ci-flow: flow-ci
 ci-early:
 	signoff run $(CONFIG) --early $(CI_DB) --out build/signoff-ci-early
 
+# SIGN-OFF
+# Every result is rebuilt from the committed files up to the GDS, then the sign-off command judges it and
+# the project's own scripts run on the same databases. Both run even if the first fails; the target fails
+# if either does.
+signoff: final
+	status=0; \
+	signoff run $(CONFIG) -j $(JOBS) --record --out build/signoff || status=1; \
+	$(MAKE) --no-print-directory checks checks-test reset-xcheck-netlist XCHECK_NETLIST=$(FLOW_RESULTS)/6_final.v || status=1; \
+	exit $$status
+
 include scripts/checks.mk

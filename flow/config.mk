@@ -71,11 +71,13 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/check_placed.tcl
 # CLOCK TREE
 # The tree step's own repair would time ports against the ideal clock, so repair follows in cts_repair.tcl
 # after the constraints are read again on the built tree. The clock gates are moved from the tree builder's
-# macro tree onto the register tree there (cts_gates.tcl).
+# macro tree onto the register tree there (cts_gates.tcl). The builder's delay buffers, which would balance
+# the register tree against that macro tree, are left out (-delay_buffer_derate 0): they added about 100 ps
+# to every register's clock.
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_setup.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -delay_buffer_derate 0 \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
 # REPAIR AFTER THE TREE
@@ -88,6 +90,9 @@ export TNS_END_PERCENT = 10
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_setup.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_report.tcl
+
+# FINAL REPORT
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_setup.tcl
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2

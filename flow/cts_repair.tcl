@@ -14,7 +14,9 @@ estimate_parasitics -placement
 report_clock_skew
 
 # FUNCTIONAL REPAIR
-repair_timing_helper
+# In the clock-tree trial repair held one endpoint for 300 iterations without a gain, so the round is
+# bounded. Global route repairs again.
+repair_timing_helper -max_iterations 800
 
 # SHIFT HOLD
 # With scan_en held at 1 the timer passes no edge through the clock gates, so the registers behind them

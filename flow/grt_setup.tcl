@@ -5,3 +5,11 @@
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4-M7 0.15
+
+# REPAIR LIMIT
+# The stage's own repair after global route calls repair_timing_helper, which sets no bound. It is
+# redefined here with the same settings and a bound of 800 iterations, as after the clock tree.
+rename ::repair_timing_helper ::repair_timing_helper_unbounded
+proc ::repair_timing_helper {args} {
+  ::repair_timing_helper_unbounded -max_iterations 800 {*}$args
+}

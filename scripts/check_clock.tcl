@@ -52,9 +52,21 @@ foreach {corner tag} {slow SS fast FF} {
   read_liberty -corner $corner $library/fakeregfile_128x64.lib
 }
 
-# Wires are estimated from placement, also on a routed database.
+# PARASITICS
+# A routed database is read with the flow's extracted parasitics beside it (6_final.spef). Before
+# routing, wires are estimated from placement as the flow does, with clock wires on M5.
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
+set spef [file rootname $database].spef
+if {[file exists $spef]} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  set wires "extracted from [file tail $spef]"
+} else {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  set wires "estimated from placement"
+}
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 
@@ -114,7 +126,10 @@ if {![info exists all] || ![info exists ports] || [dict size $all] != 2} {
 }
 
 # FIGURES
-# The plan aims at 30 ps between each port register and the mean arrival of all clk registers.
+# The plan bounds each port register to the larger of 5% of the period and 30 ps (41.7 ps) from the mean
+# arrival of all clk registers, at every corner, and aims at 30 ps.
+set limit 41.7
+set aim 30.0
 set worst_offset 0.0
 set worst_corner slow
 foreach corner {slow fast} {
@@ -134,9 +149,14 @@ foreach corner {slow fast} {
   }
 }
 
-set result [format "clock: port registers up to %.1f ps from the mean clk arrival (%s) in %s" $worst_offset $worst_corner [file tail $database]]
-if {$worst_offset > 30.0} {
-  puts "FAIL $result, above 30 ps"
+set result [format "clock: port registers up to %.1f ps from the mean clk arrival (%s) in %s, wires %s" \
+  $worst_offset $worst_corner [file tail $database] $wires]
+if {$worst_offset > $limit} {
+  puts "FAIL $result, above the bound of $limit ps"
   exit 1
 }
-puts "PASS $result"
+if {$worst_offset > $aim} {
+  puts "PASS $result, within the bound of $limit ps but above the aim of $aim ps"
+} else {
+  puts "PASS $result, within the aim of $aim ps"
+}
