@@ -49,12 +49,16 @@ ci-early:
 
 # SIGN-OFF
 # Every result is rebuilt from the committed files up to the GDS, then the sign-off command judges it and
-# the project's own scripts run on the same databases. Both run even if the first fails; the target fails
-# if either does.
+# the project's own checks run on the same databases. Every step runs even if one before it fails; the
+# target fails if any does.
+OWN_CHECKS := checks checks-test bus-slack reset-xcheck-netlist
+
 signoff: final
 	status=0; \
 	signoff run $(CONFIG) -j $(JOBS) --record --out build/signoff || status=1; \
-	$(MAKE) --no-print-directory checks checks-test reset-xcheck-netlist XCHECK_NETLIST=$(FLOW_RESULTS)/6_final.v || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) -k --no-print-directory $$check XCHECK_NETLIST=$(FLOW_RESULTS)/6_final.v || status=1; \
+	done; \
 	exit $$status
 
 include scripts/checks.mk

@@ -509,118 +509,9 @@ Floorplan
 Bus plan
 --------
 
-Every bus that spans more than a quarter of the strip (131 um) is listed.
-Spans are estimates from the floorplan as built, with group centres at about
-x = 112, 217, 322 and 427 um in the core and the ingresses at about x = 30 and
-502 um. Horizontal runs use M6 over the bank row (the macro obstructions stop
-at M4) and M4 in the south band, with M5 and M7 for the vertical hops.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 10 10 12 16 14 14
-
-   * - Bus
-     - Width
-     - Copies
-     - Longest span (um)
-     - Stages on the way
-     - Layer
-     - Routed slack at SS
-   * - Forward request (valid and request)
-     - 69
-     - 4
-     - 400
-     - 1 station
-     - M6
-     - to be measured
-   * - Return request (valid and request)
-     - 69
-     - 4
-     - 390
-     - 1 station
-     - M6
-     - to be measured
-   * - Forward watermark
-     - 10
-     - 4
-     - 400
-     - 1, as the request
-     - M6
-     - to be measured
-   * - Return watermark
-     - 10
-     - 4
-     - 390
-     - 1, as the request
-     - M6
-     - to be measured
-   * - Forward result hop
-     - 31
-     - 4
-     - 425
-     - none, repeaters only
-     - M6
-     - to be measured
-   * - Return result hop
-     - 31
-     - 4
-     - 415
-     - none, repeaters only
-     - M6
-     - to be measured
-   * - Credit returns
-     - 1
-     - 8
-     - 400
-     - 1
-     - M4
-     - to be measured
-   * - Counter events (valid and event)
-     - 13
-     - 4
-     - 400
-     - 1
-     - M4
-     - to be measured
-   * - Counter event credits
-     - 1
-     - 4
-     - 400
-     - 1
-     - M4
-     - to be measured
-   * - Configuration (AGE_PERIOD)
-     - 32
-     - 4
-     - 400
-     - 2
-     - M4
-     - to be measured
-   * - Return statistics to ``rpt_regs``
-     - 3
-     - 1
-     - 470
-     - 2
-     - M4
-     - to be measured
-   * - Core reset and enable
-     - 1
-     - 7
-     - 470
-     - 2
-     - M4
-     - to be measured
-
-The copies of a bus to the nearest group span less than a quarter of the strip
-and are listed with the others for completeness. The result hop is the longest
-single-cycle wire and its routed slack is the first figure we need from the
-flow.
-
-At the west end of the bank row M6 carries 440 of these wires (all forward
-request, watermark and result copies) and M4 carries about 200. At the middle
-of the strip M6 again carries 440 (two copies of each direction) and M4 about
-100. Against about 1,310 M6 tracks over the 84 um row and 970 M4 tracks in the
-46.7 um band, that is about 34% and 21% before the power straps are taken out.
+Every bus that spans more than a quarter of the strip is listed in the RPT
+connection tracker bus plan, with its width, copies, register stages, layer
+and routed slack at SS. Its stage counts follow the Pipeline section.
 
 Timing
 ------

@@ -11,6 +11,7 @@ UTILIZATION_DB ?= $(CHECKS_RESULTS)/2_floorplan.odb
 SLVT_DB ?= $(call latest_database,3_place 4_cts 5_route 6_final)
 SCAN_DB ?= $(call latest_database,3_place 4_cts 5_route 6_final)
 CLOCK_DB ?= $(call latest_database,3_place 4_cts 5_route 6_final)
+BUS_DB ?= $(call latest_database,4_cts 5_route 6_final)
 XCHECK_NETLIST ?= $(lastword $(wildcard $(CHECKS_RESULTS)/1_2_yosys.v $(CHECKS_RESULTS)/6_final.v))
 
 CHECK_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -28,8 +29,8 @@ OPENROAD_CHECK = timeout $(CHECKS_TIMEOUT) openroad -exit -no_splash -threads 3
 # A simulation passes only on its PASS line. A crash, a time-out or an assertion error in the RTL never does.
 judge_simulation = { grep -q '^PASS' $(1) && ! grep -q '^ERROR' $(1); }
 
-.PHONY: checks reset-xcheck reset-xcheck-netlist scan-shift check-utilization check-slvt check-clock
-.PHONY: checks-test reset-xcheck-test scan-shift-test check-utilization-test check-slvt-test check-clock-test
+.PHONY: checks reset-xcheck reset-xcheck-netlist scan-shift check-utilization check-slvt check-clock bus-slack
+.PHONY: checks-test reset-xcheck-test scan-shift-test check-utilization-test check-slvt-test check-clock-test bus-slack-test
 
 checks: reset-xcheck scan-shift check-utilization check-slvt check-clock
 
@@ -87,6 +88,12 @@ check-clock:
 	test -f "$(CLOCK_DB)"
 	CHECK_DB=$(CLOCK_DB) $(OPENROAD_CHECK) scripts/check_clock.tcl
 
+# BUS SLACK
+# One line per bus segment with its worst setup slack at SS. The bus plan takes its figures from a routed run.
+bus-slack:
+	test -f "$(BUS_DB)"
+	CHECK_DB=$(BUS_DB) $(OPENROAD_CHECK) scripts/bus_slack.tcl
+
 # BAD INPUTS
 # Each check must fail on its case in tests/cases, with the message that names the fault.
 checks-test: reset-xcheck-test scan-shift-test check-utilization-test check-slvt-test check-clock-test
@@ -136,3 +143,10 @@ check-clock-test:
 	else \
 	  echo "check-clock-test: no 4_cts.odb yet, so the skew case was not run"; \
 	fi
+
+bus-slack-test:
+	test -f "$(BUS_DB)"
+	CHECK_DB=$(BUS_DB) CHECK_OUT=$(CHECKS_WORK)/cases/bus_slack_bad.odb $(OPENROAD_CHECK) tests/cases/bus_slack_bad.tcl
+	CHECK_DB=$(CHECKS_WORK)/cases/bus_slack_bad.odb $(OPENROAD_CHECK) scripts/bus_slack.tcl \
+	  > $(CHECKS_WORK)/cases/bus_slack.log 2>&1; test $$? -ne 0
+	grep '^FAIL bus slack: forward_request copy 2 has no capture registers' $(CHECKS_WORK)/cases/bus_slack.log

@@ -1,0 +1,312 @@
+RPT connection tracker bus plan
+===============================
+
+The tracker is a 4:1 strip with its 16 banks in one row, the forward ports at
+the west end and the return ports at the east end. Every request must reach
+all four bank groups, and every result must come back to the end of the strip
+that it belongs to, so most of the long wires in the block are copies of a few
+buses. The buses below are those that span more than a quarter of the strip
+(131 um).
+
+Buses
+-----
+
+Spans are estimates from the floorplan as built, with group centres at about
+x = 112, 217, 322 and 427 um in the core and the ingresses at about x = 30 and
+502 um. Horizontal runs use M6 over the bank row, because the macro
+obstructions stop at M4, and M4 in the south band. M5 and M7 take the vertical
+hops. The stages are the register stages between the launching unit and the
+unit that uses the bus, as written in the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 9 9 12 12 8 26
+
+   * - Bus
+     - Width
+     - Copies
+     - Longest span (um)
+     - Stages on the way
+     - Layer
+     - Routed slack at SS
+   * - Forward request (valid and request)
+     - 69
+     - 4
+     - 400
+     - 1
+     - M6
+     - to be measured on the routed database
+   * - Return request (valid and request)
+     - 69
+     - 4
+     - 390
+     - 1
+     - M6
+     - to be measured on the routed database
+   * - Forward watermark
+     - 10
+     - 4
+     - 400
+     - 1
+     - M6
+     - to be measured on the routed database
+   * - Return watermark
+     - 10
+     - 4
+     - 390
+     - 1
+     - M6
+     - to be measured on the routed database
+   * - Forward result hop
+     - 31
+     - 4
+     - 425
+     - 0
+     - M6
+     - to be measured on the routed database
+   * - Return result hop
+     - 31
+     - 4
+     - 415
+     - 0
+     - M6
+     - to be measured on the routed database
+   * - Forward credits
+     - 1
+     - 4
+     - 400
+     - 1
+     - M4
+     - to be measured on the routed database
+   * - Return credits
+     - 1
+     - 4
+     - 390
+     - 1
+     - M4
+     - to be measured on the routed database
+   * - Counter events (valid and event)
+     - 13
+     - 4
+     - 400
+     - 1
+     - M4
+     - to be measured on the routed database
+   * - Counter event credits
+     - 1
+     - 4
+     - 400
+     - 1
+     - M4
+     - to be measured on the routed database
+   * - Configuration (AGE_PERIOD)
+     - 32
+     - 4
+     - 400
+     - 2
+     - M4
+     - to be measured on the routed database
+   * - Return statistics to ``rpt_regs``
+     - 3
+     - 1
+     - 470
+     - 2
+     - M4
+     - to be measured on the routed database
+   * - Core reset
+     - 1
+     - 11
+     - 470
+     - 2
+     - M4
+     - to be measured on the routed database
+   * - Core enable
+     - 1
+     - 2
+     - 470
+     - 2
+     - M4
+     - to be measured on the routed database
+
+* Each group gets its own copy of the request and watermark buses, each with
+  one station, so a watermark passes exactly as many registers as the
+  requests that it orders.
+* On the return side the backend and one bit of the operation are constant,
+  so synthesis leaves 58 of the 69 request wires.
+* The result hop has no station. It runs from the stage-8 registers in the
+  bank channels straight to the egress merge buffer, and it is the longest
+  single-cycle wire in the plan.
+* The core reset reaches each of the seven units outside the groups and each
+  of the four groups through its own two-stage pipe behind the synchronizer,
+  so that both port-time counters and all init sweeps leave reset in the
+  same cycle. The core enable goes to each ingress through two stages.
+* The copies to the nearest group span less than a quarter of the strip and
+  are listed with the others for completeness.
+
+At the west end of the bank row M6 carries 440 of these wires (every forward
+request, watermark and result copy) and M4 carries about 200. At the middle of
+the strip M6 again carries 440 (two copies of each direction) and M4 about
+100. Against about 1,310 M6 tracks over the 84 um row and 970 M4 tracks in the
+46.7 um band, that is about 34% and 21% before the power straps are taken out.
+The flow does not assign these nets to layers, so the layers above are the
+plan, and the routed database shows where the router put them.
+
+Segments
+--------
+
+The slack of a bus is measured segment by segment, from one register stage to
+the next. For each copy (group 0 to 3, or the unit that a reset or enable copy
+serves) we take the worst setup slack at SS over the segment's endpoints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 34 34
+
+   * - Bus
+     - Segment
+     - Launch registers
+     - Capture registers
+   * - Forward request
+     - station
+     - ``u_fwd_ingress.request``, ``u_fwd_ingress.request_valid``
+     - ``gen_group[g].u_fwd_station`` and its clock gate
+   * - Forward request
+     - group
+     - ``gen_group[g].u_fwd_station``
+     - ``gen_group[g].u_group``
+   * - Return request
+     - station
+     - ``u_ret_ingress.request``, ``u_ret_ingress.request_valid``
+     - ``gen_group[g].u_ret_station`` and its clock gate
+   * - Return request
+     - group
+     - ``gen_group[g].u_ret_station``
+     - ``gen_group[g].u_group``
+   * - Forward watermark
+     - station
+     - ``u_fwd_ingress.watermark``
+     - ``gen_group[g].u_fwd_mark``
+   * - Forward watermark
+     - group
+     - ``gen_group[g].u_fwd_mark``
+     - ``gen_group[g].u_group``
+   * - Return watermark
+     - station
+     - ``u_ret_ingress.watermark``
+     - ``gen_group[g].u_ret_mark``
+   * - Return watermark
+     - group
+     - ``gen_group[g].u_ret_mark``
+     - ``gen_group[g].u_group``
+   * - Forward result hop
+     - egress
+     - Result registers of the four banks and the result tag in
+       ``gen_group[g].u_group``
+     - ``u_fwd_egress``
+   * - Return result hop
+     - egress
+     - Result registers of the four banks and the result tag in
+       ``gen_group[g].u_group``
+     - ``u_ret_egress``
+   * - Forward credits
+     - stage
+     - ``gen_group[g].u_group.fwd_credit``
+     - ``gen_group[g].u_fwd_credit_pipe``
+   * - Forward credits
+     - ingress
+     - ``gen_group[g].u_fwd_credit_pipe``
+     - ``u_fwd_ingress``
+   * - Return credits
+     - stage
+     - ``gen_group[g].u_group.ret_credit``
+     - ``gen_group[g].u_ret_credit_pipe``
+   * - Return credits
+     - ingress
+     - ``gen_group[g].u_ret_credit_pipe``
+     - ``u_ret_ingress``
+   * - Counter events
+     - stage
+     - ``gen_group[g].u_group.event_valid``, ``gen_group[g].u_group.count_event``
+     - ``gen_group[g].u_event_pipe``
+   * - Counter events
+     - counters
+     - ``gen_group[g].u_event_pipe``
+     - ``u_counters``
+   * - Counter event credits
+     - stage
+     - ``u_counters.event_credit``
+     - ``gen_group[g].u_event_credit_pipe``
+   * - Counter event credits
+     - group
+     - ``gen_group[g].u_event_credit_pipe``
+     - ``gen_group[g].u_group``
+   * - Configuration (AGE_PERIOD)
+     - stage1, stage2
+     - ``u_regs.u_core.age_period``, then the first stage
+     - First, then second stage of ``gen_group[g].u_age_pipe``
+   * - Configuration (AGE_PERIOD)
+     - group
+     - ``gen_group[g].u_age_pipe``
+     - ``gen_group[g].u_group``
+   * - Return statistics
+     - stage1, stage2
+     - Statistic pulses of ``u_ret_egress``, then the first stage
+     - First, then second stage of ``u_ret_stat_pipe``
+   * - Return statistics
+     - regs
+     - ``u_ret_stat_pipe``
+     - ``u_regs.u_core``
+   * - Core reset
+     - stage1, stage2
+     - ``u_core_reset``, then the first stage
+     - First, then second stage of the unit's pipe (``u_fwd_ingress_rst`` and
+       the other six, ``gen_group[g].u_group_rst``)
+   * - Core reset
+     - unit, group
+     - The unit's reset pipe
+     - Every register of the unit or group
+   * - Core enable
+     - stage1, stage2
+     - ``u_init.enable``, then the first stage
+     - First, then second stage of ``u_fwd_enable_pipe`` or ``u_ret_enable_pipe``
+   * - Core enable
+     - ingress
+     - ``u_fwd_enable_pipe`` or ``u_ret_enable_pipe``
+     - ``u_fwd_ingress`` or ``u_ret_ingress``
+
+Here ``g`` is the group of the copy. A register is captured at its D pin and
+a clock gate at its enable, so the request station counts its payload clock
+gate, and scan paths are never counted. Note that a segment's slack includes the logic in front of its
+capture registers. The group segment of a request bus, for example, ends in
+the group's arrival compares, so a miss there need not be the wire.
+
+Routed slack
+------------
+
+The figures in the table are produced by ``make bus-slack`` on the routed
+database, which reads the extracted parasitics beside it (``6_final.spef``) at
+both corners. The command prints one line per bus, copy and segment with the
+number of launch registers, the number of endpoints, the span between the mean
+x of the two register groups and the worst slack. The table takes the worst
+segment of each bus over its copies. The check fails when a segment has no
+launch registers, no capture registers or no timed path, because such a row
+has no figure.
+
+No routed database exists yet, so no run has produced these figures. Figures
+from a run on a placed or clock-tree database use estimated wires and are not
+entered here.
+
+Copies in the netlist
+---------------------
+
+Synthesis merges registers that have the same inputs. In the placed database
+that run cts-trial started from, the four watermark stations of each
+direction, the four AGE_PERIOD pipes, all eleven reset pipes and both enable
+pipes are each kept as a single copy (``gen_group[3].u_fwd_mark``,
+``gen_group[3].u_ret_mark``, ``gen_group[3].u_age_pipe``,
+``gen_group[3].u_group_rst`` and ``u_ret_enable_pipe``). The forward ready
+register is merged into ``u_ret_ingress.in_ready`` as well, so ``fwd_in_ready``
+on the west edge is driven from the east end of the strip. Until the copies
+are kept through synthesis, ``make bus-slack`` fails on the station and stage
+segments of the copies that are missing, and the later segments of those buses
+are measured from the copy that remains.

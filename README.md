@@ -41,7 +41,8 @@ The project needs these tools on the machine; `.ci/run` stops if one is missing:
 | `make debug` | A Verilator build of the bench for one run by hand (`build/debug/Vrpt_tracker_tb +test=NAME +period_ns=0.8333`) |
 | `make model` | The Murphi models of ordering and of the bank pipeline |
 | `make synth floorplan place` | Flow stages; each database is kept under `build/flow/results` (`cts`, `grt`, `route` and `final` exist but are not yet working) |
-| `make checks` | The project's own checks (reset X check, scan shift, utilization, SLVT share, clock skew) |
+| `make signoff` | Every result from the RTL to the GDS, then `signoff run` with `--record` and the project's own checks; about 3 hours to the GDS on 8 cores |
+| `make checks` | The project's own checks (reset X check, scan shift, utilization, SLVT share, clock skew); `make bus-slack` gives the bus plan's slack figures, `make checks-test` runs every check on its failing case |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the committed files.
 
@@ -53,4 +54,4 @@ The project needs these tools on the machine; `.ci/run` stops if one is missing:
 - `constraints/`: SDC for the `func` and `shift` modes.
 - `flow/`: ORFS configuration and hooks; `scripts/`: own checks.
 - `signoff/`: sign-off configuration, locked limits and the pending list.
-- `doc/`: the plan, the interface and the design review; `runs/`: run records.
+- `doc/`: the plan, the interface, the bus plan and the design review; `runs/`: run records.
