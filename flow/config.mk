@@ -34,6 +34,7 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_SLANG_ARGS = --no-implicit-memories
 export SYNTH_HIERARCHICAL = 0
 export SYNTH_ARGS = -noabc
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_keep.tcl
 export ADDER_MAP_FILE =
 # LVT comes first, so flops, taps and the clock tree are LVT. SLVT is held back until timing repair at
 # placement (flow.mk), so that only the paths that still miss take it.
