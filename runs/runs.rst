@@ -48,3 +48,23 @@ the fast corner with 8 ps. Areas are standard cells plus macros.
      - not run
      - not measured
      - `cts_trial.rst`
+   * - full-1
+     - a8cd514
+     - detailed route (cut off)
+     - -0.19 (global route)
+     - -0.0002
+     - +16.9
+     - 0
+     - not run
+     - 39,538 (global route)
+     - `full_1.rst`
+   * - full-3
+     - a8cd514
+     - detailed route (running when recorded)
+     - -52.97 (global route)
+     - -9.78
+     - -36.26
+     - 0
+     - 64 route violations after 12 iterations
+     - 40,229 (global route)
+     - `full_3.rst`

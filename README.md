@@ -8,19 +8,21 @@ The picture is the cell density of run place-2 after detailed placement: the 16 
 
 ## Status
 
-The design is **not signed off**. The RTL, the bench, the models and the CI checks pass, and placed timing at the slow corner is within 1 ps of the 833 ps clock (run place-2). The clock tree has been tried (run cts-trial) but not yet repaired, and routing and a whole sign-off run are still to come; the open items are listed in `signoff/pending`.
+The design is **not signed off**. The RTL, the bench, the models and the CI checks pass (`make ci` from a fresh clone with an empty HOME, this session). The first pass from a clean checkout to detailed routing (run full-3, `runs/full_3.rst`) misses timing after the clock tree: WNS -52.97 ps and hold -36.26 ps at global route, traced to the clock-gate placement passes, whose error grows every pass. No whole sign-off run has been recorded yet; the open items are listed in `signoff/pending`.
+
+RTL freeze is not declared: it waits for a whole sign-off run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.2 GHz (833 ps) at SS with OCV | placed WNS -0.41 ps with ideal clocks; not routed | place-2 (a8cd514) |
+| Core clock | 1.2 GHz (833 ps) at SS with OCV | WNS -52.97 ps, TNS -9.78 ns at global route | full-3 (2dfe1b2) |
 | Throughput | 2.4 G lookups/s | 2.4001 | bench `+test=workload` (a8cd514) |
 | Uncontended latency | at most 10 cycles, every bank and direction | 10 | bench `+test=latency` (a8cd514) |
 | Cells | about 50,000 (ceiling 100,000) | 82,295 after synthesis | place-2 (a8cd514) |
 | Utilization at start | 52% | 52.4% at floorplan | place-2 (a8cd514) |
 | SLVT share | at most 32% of cells | 1.0% after placement | place-2 (a8cd514) |
 | Static IR drop | at most 3% per rail | not measured by sign-off yet | |
-| Routing layers | signals M1 to M7, power M8 and M9 | not routed yet | |
-| Hold at SS and FF | no violation | not measured after the clock tree yet | |
+| Routing layers | signals M1 to M7, power M8 and M9 | global route M2 to M7, no overflow; detailed route not finished | full-3 (2dfe1b2) |
+| Hold at SS and FF | no violation | -36.26 ps at FF at global route | full-3 (2dfe1b2) |
 | Port-register skew | within 41.7 ps of the mean clk arrival | 26.8 ps at SS, 26.1 ps at FF, before repair | cts-trial (33e1ec1) |
 
 ## Tools
