@@ -40,3 +40,63 @@ sign-off run with every miss listed.
 
 Detailed routing peaked at 44.1 GB on a 48 GB machine, so nothing else of size
 can run beside it.
+
+Sign-off run (make signoff, signoff run --record)
+-------------------------------------------------
+
+GDS reached: detailed route 0 violations after 32 iterations (5 h 11 min, peak 45.2 GB); static drop in the final report 1.62% VDD, 1.29% VSS. Verdict and failing items as printed::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   frozen       the configuration freezes nothing
+   FAIL  antenna      0 of 1 items passed, 36 s
+   PASS  size         2 of 2 items passed, 39 s
+   FAIL  placement    4 of 5 items passed, 69 s
+   PASS  design       14 of 14 items passed, 81 s
+   PASS  bench        14 of 14 items passed, 97 s
+   FAIL  grid         7 of 8 items passed, 110 s
+   PASS  coverage     3 of 3 items passed, 122 s
+   FAIL  lvs          7 of 8 items passed, 412 s
+   FAIL  corners      11 of 12 items passed, 534 s
+   FAIL  macros       11 of 12 items passed, 600 s
+   FAIL  exceptions   3 of 4 items passed, 1401 s
+   FAIL  constrained  19 of 20 items passed, 1402 s
+   FAIL  sdc          21 of 22 items passed, 1402 s
+   FAIL  routing      6 of 7 items passed, 1445 s
+   FAIL  drc          3 of 4 items passed, 1685 s
+   PASS  mutants      2 of 2 items passed, 1738 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   FAIL  record       0 of 1 items passed, 0 s
+   figures: bench_glookups_per_s=2.4001 bench_uncontended_latency_cycles=10 synth_cells=83470 die_area_um2=69976 core_area_um2=68556 cell_area_um2=16924 wire_length_um=1.0523e+06 period_ns=0.8333 setup_slack_ns=-0.16065 hold_slack_ns=-0.060545 timed_endpoints=74596 exceptions=16 excepted_endpoints=552 max_delays_ns=10.833
+   SIGNOFF FAIL rpt_tracker (not signed off): 6 passed; failed: placement, macros, grid, routing, antenna, drc, lvs, corners, sdc, constrained, exceptions, record; open: gatesim, equiv, rtl, structure, crossings, power, ir, parasitics, slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults
+   PASS reset X check: no control output unknown in 740 clk cycles from the first edge after reset
+   PASS utilization 52.6% (cells 13008 um2, macros 23033 um2, core 68556 um2) in 2_floorplan.odb
+   PASS SLVT share 3.9% (4874 of 124927 cells) in 6_final.odb
+   FAIL clock: port registers up to 106.7 ps from the mean clk arrival (slow) in 6_final.odb, wires extracted from 6_final.spef, above the bound of 41.7 ps
+   FAIL reset X check: 47773 unknown values or missing events in 5308 clk cycles after reset
+   FAIL scan shift: 1 of 16 chains do not shift
+   FAIL scan shift: 1 of 16 chains do not shift
+   FAIL utilization 60.6% (cells 18492 um2, macros 23033 um2, core 68556 um2) in utilization_bad.odb, not within 49% to 55%
+   FAIL SLVT share 41.9% (36170 of 86400 cells) in slvt_bad.odb, above 32%
+   FAIL clock: no clock tree in 3_place.odb, the clk port drives 9182 pins; give a database after clock tree synthesis
+   FAIL clock: port registers up to 184.9 ps from the mean clk arrival (slow) in clock_skew_bad.odb, wires estimated from placement, above the bound of 41.7 ps
+   PASS bus slack: 126 rows in 6_final.odb, wires extracted from 6_final.spef, clocks propagated
+
+Own checks on 6_final::
+
+   PASS reset X check: no control output unknown in 740 clk cycles from the first edge after reset
+   Scan chains in 6_final.odb: lengths 1126 1127 1127 1127 1127 1127 1127 1127 1127 1127 1127 1127 1127 1127 1127 151, 17055 of 17055 scan flops
+   PASS utilization 52.6% (cells 13008 um2, macros 23033 um2, core 68556 um2) in 2_floorplan.odb
+   PASS SLVT share 3.9% (4874 of 124927 cells) in 6_final.odb
+   FAIL clock: port registers up to 106.7 ps from the mean clk arrival (slow) in 6_final.odb, wires extracted from 6_final.spef, above the bound of 41.7 ps
+   FAIL reset X check: 47773 unknown values or missing events in 5308 clk cycles after reset
+   grep 'fwd_in_ready is unknown' build/checks/cases/reset/sim.log
+   reset X check: fwd_in_ready is unknown at clk cycle 1 after reset
+   FAIL utilization 60.6% (cells 18492 um2, macros 23033 um2, core 68556 um2) in utilization_bad.odb, not within 49% to 55%
+   FAIL SLVT share 41.9% (36170 of 86400 cells) in slvt_bad.odb, above 32%
+   FAIL clock: no clock tree in 3_place.odb, the clk port drives 9182 pins; give a database after clock tree synthesis
+   FAIL clock: port registers up to 184.9 ps from the mean clk arrival (slow) in clock_skew_bad.odb, wires estimated from placement, above the bound of 41.7 ps
+
+The failing items' details were not read before the record was written; each failing item is open in the pending list. The reset X check on the final netlist fails (fwd_in_ready unknown one cycle after reset), a miss to trace next. The bus plan's routed slack column was not filled from this run. Picture: img/full_3.png (final layout of this run).

@@ -60,11 +60,11 @@ the fast corner with 8 ps. Areas are standard cells plus macros.
      - `full_1.rst`
    * - full-3
      - a8cd514
-     - detailed route (running when recorded)
+     - GDS; SIGNOFF FAIL
      - -52.97 (global route)
      - -9.78
      - -36.26
      - 0
-     - 64 route violations after 12 iterations
+     - route clean; sign-off drc fails
      - 40,229 (global route)
      - `full_3.rst`

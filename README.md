@@ -2,13 +2,13 @@
 
 `rpt_tracker` is the return-path connection tracker of a load-balancing switch: one instance per packet pipeline. It takes one forward descriptor (client to VIP) and one return descriptor (server to client) per 1.2 GHz cycle, looks both up in a 16,384-connection flow table held in 16 SRAM banks, opens connections on a forward SYN and closes them on FIN or RST from either side, and streams active-connection counts for 1,024 backends to the backend selector. It is implemented flat in ASAP7 with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![placed layout](runs/img/place_2.png)
+![final layout](runs/img/full_3.png)
 
-The picture is the cell density of run place-2 after detailed placement: the 16 flow banks (grey) along the north edge in face-to-face pairs with their logic in the channels, the counter macros in the west zone, the group logic in the south band, the forward side west and the return side east.
+The picture is the final layout of run full-3 (an earlier density picture of run place-2 showed the arrangement): the 16 flow banks (grey) along the north edge in face-to-face pairs with their logic in the channels, the counter macros in the west zone, the group logic in the south band, the forward side west and the return side east.
 
 ## Status
 
-The design is **not signed off**. The RTL, the bench, the models and the CI checks pass (`make ci` from a fresh clone with an empty HOME, this session). The first pass from a clean checkout to detailed routing (run full-3, `runs/full_3.rst`) misses timing after the clock tree: WNS -52.97 ps and hold -36.26 ps at global route, traced to the clock-gate placement passes, whose error grows every pass. No whole sign-off run has been recorded yet; the open items are listed in `signoff/pending`.
+The design is **not signed off**. The RTL, the bench, the models and the CI checks pass (`make ci` from a fresh clone with an empty HOME, this session). The first pass from a clean checkout to detailed routing (run full-3, `runs/full_3.rst`) misses timing after the clock tree: WNS -52.97 ps and hold -36.26 ps at global route, traced to the clock-gate placement passes, whose error grows every pass. It reached GDS and a whole sign-off run: SIGNOFF FAIL, setup -160.65 ps and hold -60.5 ps on the final database, with placement, macros, grid, routing, antenna, drc, lvs, corners, sdc, constrained, exceptions and record failing; the open items are listed in `signoff/pending`.
 
 RTL freeze is not declared: it waits for a whole sign-off run.
 
