@@ -92,6 +92,10 @@ export TNS_END_PERCENT = 10
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_setup.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_report.tcl
 
+# DETAILED ROUTE
+# Each antenna repair round after detailed routing runs the router again; two rounds bound the stage.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_setup.tcl
 

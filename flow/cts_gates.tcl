@@ -134,14 +134,53 @@ puts "Removed $removed buffers of the macro tree"
 
 # TAPS
 # Each gate gets a buffer at the nearest pin of its tap net, so that the register tree carries no long
-# stubs. The first pass aims from the gate's own delay. The next ones take the measured error off the
-# arrival at the buffer, with the stub counted at 0.4 ps/um, and the last one only measures.
+# stubs. The first pass aims from the gate's own delay. The next ones take part of the measured error off
+# the arrival at the buffer, with the stub counted at 0.4 ps/um. In run full-3 the passes that took the
+# whole error diverged (worst error 66 ps after the first pass, 106 ps after the fifth), so each pass takes
+# half of it, every placement is measured, and the one with the smallest worst error is kept.
 set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set microns [$block getDbUnitsPerMicron]
 set passes 6
 set spread_limit 8.0
+set damping 0.5
 set index 0
 set taps {}
+set best_worst 1e9
+set best_pass -1
+set best_taps {}
+
+# The placement of every tap: its buffer, the tree net that drives it, its location and its stub
+proc tap_state {taps} {
+  set state {}
+  dict for {clock tap} $taps {
+    lassign $tap buffer stub
+    set input [[$buffer findITerm A] getNet]
+    lappend state $clock $buffer $input [$buffer getLocation] $stub
+  }
+  return $state
+}
+
+proc restore_taps {state} {
+  set taps {}
+  foreach {clock buffer input location stub} $state {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $input
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+    dict set taps $clock [list $buffer $stub]
+  }
+  return $taps
+}
+
+# The error of each gate, in the order of the gate list
+proc gate_errors {gates target} {
+  set errors {}
+  foreach {clock sinks delay} $gates {
+    lappend errors [expr {[mean_arrival $sinks] - $target}]
+  }
+  return $errors
+}
+
 for {set pass 0} {$pass < $passes} {incr pass} {
   estimate_parasitics -placement
   sta::worst_slack_cmd max
@@ -149,6 +188,16 @@ for {set pass 0} {$pass < $passes} {incr pass} {
   set target [mean_arrival $free]
   set moved 0
   set errors {}
+  if {$pass > 0} {
+    set measured [gate_errors $gates $target]
+    set sorted [lsort -real $measured]
+    set worst [expr {max(abs([lindex $sorted 0]), abs([lindex $sorted end]))}]
+    if {$worst < $best_worst} {
+      set best_worst $worst
+      set best_pass [expr {$pass - 1}]
+      set best_taps [tap_state $taps]
+    }
+  }
   foreach {clock sinks delay} $gates {
     if {$pass == 0} {
       set aim [expr {$target - $delay - 30.0}]
@@ -160,10 +209,10 @@ for {set pass 0} {$pass < $passes} {incr pass} {
       $clock connect $output
     } else {
       lassign [dict get $taps $clock] buffer stub
-      set error [expr {[mean_arrival $sinks] - $target}]
+      set measured [lassign $measured error]
       lappend errors $error
       if {abs($error) < $spread_limit || $pass == $passes - 1} continue
-      set aim [expr {[clock_arrival [sta_pin [$buffer findITerm A]]] + 0.4 * $stub - $error}]
+      set aim [expr {[clock_arrival [sta_pin [$buffer findITerm A]]] + 0.4 * $stub - $damping * $error}]
       [$buffer findITerm A] disconnect
     }
     lassign [$clock getAvgXY] ok x y
@@ -190,4 +239,20 @@ for {set pass 0} {$pass < $passes} {incr pass} {
     puts [format "Clock gate pass %d: free register mean %.1f ps, gate errors %.1f to %.1f ps, %d gates moved" \
       $pass $target [lindex $errors 0] [lindex $errors end] $moved]
   }
+}
+
+# BEST PLACEMENT
+# The last pass only measured. Where an earlier placement had a smaller worst error, it is put back and
+# measured again.
+if {$best_pass >= 0 && $best_pass < $passes - 2} {
+  set taps [restore_taps $best_taps]
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  lassign [register_tree $root] tree free
+  set target [mean_arrival $free]
+  set errors [lsort -real [gate_errors $gates $target]]
+  puts [format "Clock gate placement measured in pass %d kept: free register mean %.1f ps, gate errors %.1f to %.1f ps" \
+    [expr {$best_pass + 1}] $target [lindex $errors 0] [lindex $errors end]]
+} else {
+  puts "Clock gate placement of the last pass kept"
 }

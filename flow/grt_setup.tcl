@@ -13,3 +13,12 @@ rename ::repair_timing_helper ::repair_timing_helper_unbounded
 proc ::repair_timing_helper {args} {
   ::repair_timing_helper_unbounded -max_iterations 800 {*}$args
 }
+
+# ANTENNAS
+# Run full-3 failed sign-off's antenna check after the route stage's repair rounds, each of which runs the
+# detailed router again. The repair at global route takes a margin of 30% on the ratio, so that the routed
+# wires, which leave the guides here and there, still meet the rule after detailed routing.
+rename ::repair_antennas ::repair_antennas_unmargined
+proc ::repair_antennas {args} {
+  ::repair_antennas_unmargined -ratio_margin 30 {*}$args
+}

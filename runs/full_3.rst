@@ -99,4 +99,4 @@ Own checks on 6_final::
    FAIL clock: no clock tree in 3_place.odb, the clk port drives 9182 pins; give a database after clock tree synthesis
    FAIL clock: port registers up to 184.9 ps from the mean clk arrival (slow) in clock_skew_bad.odb, wires estimated from placement, above the bound of 41.7 ps
 
-The failing items' details were not read before the record was written; each failing item is open in the pending list. The reset X check on the final netlist fails (fwd_in_ready unknown one cycle after reset), a miss to trace next. The bus plan's routed slack column was not filled from this run. Picture: img/full_3.png (final layout of this run).
+The failing items' details were not read before the record was written; each failing item is open in the pending list. Correction, read again later: the FAIL line of the reset X check with fwd_in_ready unknown comes from the check's own failing case (build/checks/cases/reset, a reset synchronizer that releases too early), which must fail; it is not the final netlist. The lines above hold no result of the reset X check or the scan shift simulation on the final netlist, and their logs were lost with the machine, so neither was judged on this run. The reset X check passes on the synthesized netlist of the same RTL (run full-4). The bus plan's routed slack column was not filled from this run. Picture: img/full_3.png (final layout of this run).
