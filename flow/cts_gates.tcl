@@ -56,21 +56,20 @@ proc mean_arrival {iterms} {
   return [expr {$total / max(1, [llength $iterms])}]
 }
 
-# Register tree nets with the arrival and pin positions of each, and the free registers below them
+# Register tree points: the position and clock arrival of every pin on the register tree nets, and the
+# free registers below them. A point's arrival is the pin's own, wire included: the arrival at the
+# driver alone was 11 ps early on average at a tap's pin (up to 17 ps on the long leaf nets), which kept
+# the passes from converging.
 proc register_tree {root} {
-  set tree {}
+  set points {}
   set free {}
   set nets [list $root]
   while {[llength $nets]} {
     set nets [lassign $nets net]
-    set points {}
-    set arrival {}
     foreach iterm [$net getITerms] {
-      lappend points [lindex [$iterm getAvgXY] 1] [lindex [$iterm getAvgXY] 2]
-      if {![$iterm isInputSignal]} {
-        set arrival [clock_arrival [sta_pin $iterm]]
-        continue
-      }
+      lassign [$iterm getAvgXY] ok x y
+      lappend points $net $x $y [clock_arrival [sta_pin $iterm]]
+      if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       if {[string match clock_gate_tap_* [$inst getName]]} continue
       if {[is_clock_buffer $inst]} {
@@ -82,11 +81,8 @@ proc register_tree {root} {
         lappend free $iterm
       }
     }
-    if {$arrival ne ""} {
-      lappend tree $net $arrival $points
-    }
   }
-  return [list $tree $free]
+  return [list $points $free]
 }
 
 set block [ord::get_db_block]
@@ -133,16 +129,26 @@ while {$found} {
 puts "Removed $removed buffers of the macro tree"
 
 # TAPS
-# Each gate gets a buffer at the nearest pin of its tap net, so that the register tree carries no long
-# stubs. The first pass aims from the gate's own delay. The next ones take part of the measured error off
-# the arrival at the buffer, with the stub counted at 0.4 ps/um. In run full-3 the passes that took the
-# whole error diverged (worst error 66 ps after the first pass, 106 ps after the fifth), so each pass takes
-# half of it, every placement is measured, and the one with the smallest worst error is kept.
+# Each gate gets a BUFx4 tap buffer at a pin of the register tree, chosen so that the gate's registers
+# arrive with the free registers. The tap's delay to the gate's clock pin is taken as 41 ps plus 0.4 ps per
+# um of stub, the fit over 354 taps on the tree of run full-4 (residual 5 ps). The first pass aims from the
+# gate's own delay under the tree builder's buffers; the next ones take the measured error off the tap's
+# arrival. Each placement is measured and the one with the smallest worst error is kept. Stubs are
+# bounded, since a long stub slows the slew at the gate and with it the gate's own delay. Each tap already
+# on a net adds tap_penalty to that net's cost: left free, 120 taps went onto one net of the tree of run
+# full-4, which then arrived 69 ps later than before and took the registers below it along (errors -28 to
+# +41 ps, mean +11 ps). A hard limit of 3 or 6 taps a net left too few points near dense gate clusters
+# (errors of -118 to +172 ps). With 1 ps a tap, the errors on that tree were -31 to +30 ps, mean +2 ps.
 set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set microns [$block getDbUnitsPerMicron]
 set passes 6
-set spread_limit 8.0
-set damping 0.5
+set spread_limit 5.0
+set gain 0.8
+set tap_delay 41.0
+set stub_delay 0.4
+set stub_limit 120.0
+set tap_penalty 1.0
+set net_taps {}
 set index 0
 set taps {}
 set best_worst 1e9
@@ -200,7 +206,8 @@ for {set pass 0} {$pass < $passes} {incr pass} {
   }
   foreach {clock sinks delay} $gates {
     if {$pass == 0} {
-      set aim [expr {$target - $delay - 30.0}]
+      # arrival wanted at the tap's input plus its stub
+      set aim [expr {$target - $delay - $tap_delay}]
       set buffer [odb::dbInst_create $block $master "clock_gate_tap_$index"]
       set output [odb::dbNet_create $block "clock_gate_tap_$index"]
       incr index
@@ -212,22 +219,25 @@ for {set pass 0} {$pass < $passes} {incr pass} {
       set measured [lassign $measured error]
       lappend errors $error
       if {abs($error) < $spread_limit || $pass == $passes - 1} continue
-      set aim [expr {[clock_arrival [sta_pin [$buffer findITerm A]]] + 0.4 * $stub - $damping * $error}]
+      set aim [expr {[clock_arrival [sta_pin [$buffer findITerm A]]] + $stub_delay * $stub - $gain * $error}]
+      set input [[$buffer findITerm A] getNet]
+      dict incr net_taps $input -1
       [$buffer findITerm A] disconnect
     }
     lassign [$clock getAvgXY] ok x y
     set best_cost 1e9
-    foreach {net arrival points} $tree {
-      foreach {px py} $points {
-        set distance [expr {(abs($px - $x) + abs($py - $y)) / double($microns)}]
-        set cost [expr {abs($arrival + 0.4 * $distance - $aim) + 0.1 * $distance}]
-        if {$cost < $best_cost} {
-          set best [list $net $px $py $distance]
-          set best_cost $cost
-        }
+    foreach {net px py arrival} $tree {
+      set distance [expr {(abs($px - $x) + abs($py - $y)) / double($microns)}]
+      if {$distance > $stub_limit} continue
+      set load [expr {[dict exists $net_taps $net] ? [dict get $net_taps $net] : 0}]
+      set cost [expr {abs($arrival + $stub_delay * $distance - $aim) + 0.1 * $distance + $tap_penalty * $load}]
+      if {$cost < $best_cost} {
+        set best [list $net $px $py $distance]
+        set best_cost $cost
       }
     }
     lassign $best net px py distance
+    dict incr net_taps $net
     [$buffer findITerm A] connect $net
     $buffer setLocation $px $py
     $buffer setPlacementStatus PLACED
@@ -236,8 +246,9 @@ for {set pass 0} {$pass < $passes} {incr pass} {
   }
   if {[llength $errors]} {
     set errors [lsort -real $errors]
-    puts [format "Clock gate pass %d: free register mean %.1f ps, gate errors %.1f to %.1f ps, %d gates moved" \
-      $pass $target [lindex $errors 0] [lindex $errors end] $moved]
+    set mean [expr {[tcl::mathop::+ {*}$errors] / [llength $errors]}]
+    puts [format "Clock gate pass %d: free register mean %.1f ps, gate errors %.1f to %.1f ps (mean %.1f), %d gates moved" \
+      $pass $target [lindex $errors 0] [lindex $errors end] $mean $moved]
   }
 }
 
