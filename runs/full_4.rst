@@ -1,0 +1,87 @@
+Run full-4: clock-gate taps placed from pin arrivals
+====================================================
+
+RTL a8cd514. Clean build folder, 8 threads. Synthesis to placement ran with
+the flow files of e25be28 (``make place``); the clock tree and later stages
+with those of the commits named below. Figures are read from the stage logs
+of this run and from the project's own checks.
+
+Synthesis to placement
+----------------------
+
+83,488 cells after synthesis (34,329 um2 with the macros); utilization at
+the floorplan 52.6% (own check on ``2_floorplan.odb``: cells 13,008 um2,
+macros 23,033 um2, core 68,556 um2); after timing repair at placement WNS
+0.00 ps. Stage times: floorplan 107 s, global placement 591 s, repair 307 s,
+detailed placement 288 s.
+
+Clock tree, first attempt (stopped)
+-----------------------------------
+
+Flow at 4f8c22a: each tap pass took half of the measured gate error, and the
+placement with the smallest worst error was kept. The passes still did not
+converge (worst errors 66, 57, 62, 78 and 89 ps; the placement measured in
+pass 2 was kept, -9.1 to +57.0 ps). Hold repair after the tree then found
+17,936 endpoints (TNS -158.8 ns) and was still adding buffers at 7,974
+(+2.4% area) with the worst endpoint stuck at -57.5 ps
+(``u_ret_egress.backlog[1]/SI``), so the run was stopped.
+
+Reading: the tree with the gates taken off was saved and the tap passes were
+replayed on it with every move logged. Two faults in the tap model showed:
+
+* The model used the arrival at a tree net's driver, but the arrival at the
+  pin where a tap lands was 11 ps later on average (up to 17 ps), so every
+  pass undershot, and the first pass aimed with a tap delay of 30 ps where
+  the fit over 354 taps gives 41 ps plus 0.4 ps/um of stub.
+* With points taken from pin arrivals, the taps crowded onto the earliest
+  nets: 120 taps on ``clknet_4_14__leaf_clk`` and 94 on another, which then
+  arrived up to 69 ps later than before, so the errors swung from pass to
+  pass.
+
+Replays on the saved tree (worst gate error range, mean):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tap model
+     - Errors (ps)
+   * - driver arrival, half gain (4f8c22a)
+     - -9.1 to +57.0, mean +26
+   * - pin arrival, no load cost
+     - -27.6 to +41.3, mean +11
+   * - pin arrival, at most 6 taps a net
+     - -98.3 to +119.4
+   * - pin arrival, at most 3 taps a net
+     - -118.3 to +165.3
+   * - pin arrival, 3 ps a tap already on the net
+     - -41.0 to +41.0, mean -0.4
+   * - pin arrival, 1 ps a tap already on the net (kept)
+     - -30.8 to +29.7, mean +2.4
+
+Clock tree (flow at c5bd332)
+----------------------------
+
+The last model was committed and the stage run again from ``3_place.odb``:
+551 gates on the register tree (152 gates, 399 clones, at most 16 sinks
+each), 99 buffers of the macro tree removed, gate errors -30.8 to +29.7 ps
+after five passes. Setup skew report 246 ps
+(``u_ret_ingress.u_buffer.write_pointer[5]`` at 726 ps against the gate of
+``gen_entry[5]`` at 489 ps). Repair: 1,726 setup endpoints, WNS -106.5 to
+-9.4 ps; hold: 18,363 endpoints (TNS -144.5 ns, nearly all scan shift
+hops), 4,158 hold buffers, stopped (RSZ-0064) at -74.3 ps on
+``u_ret_egress.head[7]/SI``. After legalization WNS -133.25 ps, TNS
+-5.86 ns, hold -6.41 ps (full-3: -223.5 ps, -25.6 ns, -3.52 ps). 33 min.
+
+Own clock check on ``4_cts.odb`` (wires estimated from placement): SS
+insertion 587.1 to 685.6 ps, mean 619.9 ps, skew 98.5 ps over 16,904
+registers, 2,087 port registers up to 65.7 ps from the mean; FF 359.4 to
+440.6 ps, port registers up to 55.7 ps. FAIL against 41.7 ps.
+
+Worst setup paths after the tree, all into the clock gates of the return
+ingress buffer entries: ``ret_in_valid`` (input delay 330 ps after the mean
+clock arrival of 658 ps) through five hold buffers (about 180 ps) that the
+hold repair put on the shared input net, to
+``u_ret_ingress.u_buffer.gen_entry[2].u_clock_gate.u_icg/ENA`` at -134.3 ps;
+the gate's clock pin arrives at 520 ps, 138 ps before the mean. Hold repair
+on port paths is what costs the setup here, and port-register skew is what
+calls for it.
