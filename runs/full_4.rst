@@ -85,3 +85,14 @@ hold repair put on the shared input net, to
 the gate's clock pin arrives at 520 ps, 138 ps before the mean. Hold repair
 on port paths is what costs the setup here, and port-register skew is what
 calls for it.
+
+Global route
+------------
+
+Overflow 0, usage 24.0% (M2 38.9%, M3 40.6%, M4 31.6%, M5 18.4%, M6 17.7%,
+M7 2.4%). Repair: 1,525 setup endpoints, WNS to -8.97 ps before hold repair;
+hold: 1,477 endpoints. Antenna repair with the 30% ratio margin found 0 net
+and 0 pin violations. After repair WNS -28.74 ps at SS
+(``u_fwd_ingress.u_buffer.gen_entry[6].data[60]/D``), TNS -0.84 ns, hold
++10.92 ps at FF (``gen_group[0].u_event_pipe.out_data[2]/SI``), design area
+40,048 um2, 58% (full-3: -52.97 ps, -9.78 ns, hold -36.26 ps). 28 min.
