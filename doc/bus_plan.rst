@@ -299,14 +299,11 @@ entered here.
 Copies in the netlist
 ---------------------
 
-Synthesis merges registers that have the same inputs. In the placed database
-that run cts-trial started from, the four watermark stations of each
-direction, the four AGE_PERIOD pipes, all eleven reset pipes and both enable
-pipes are each kept as a single copy (``gen_group[3].u_fwd_mark``,
-``gen_group[3].u_ret_mark``, ``gen_group[3].u_age_pipe``,
-``gen_group[3].u_group_rst`` and ``u_ret_enable_pipe``). The forward ready
-register is merged into ``u_ret_ingress.in_ready`` as well, so ``fwd_in_ready``
-on the west edge is driven from the east end of the strip. Until the copies
-are kept through synthesis, ``make bus-slack`` fails on the station and stage
-segments of the copies that are missing, and the later segments of those buses
-are measured from the copy that remains.
+Synthesis merges registers that have the same inputs. Before run full-3 the
+four watermark stations of each direction, the four AGE_PERIOD pipes, all
+eleven reset pipes and both enable pipes were each kept as a single copy, and
+the forward ready register was merged into ``u_ret_ingress.in_ready``, so
+``fwd_in_ready`` on the west edge was driven from the east end of the strip.
+Since run full-3 the synthesis script keeps the flops of every ``rpt_pipe``
+instance apart (``flow/synth_keep.tcl``), so each copy has its own registers
+and ``make bus-slack`` measures every segment of every copy.

@@ -468,6 +468,37 @@ The die is 526.77 x 132.84 um and the core 524.61 x 130.68 um, a 4.0:1 strip
 netlist, and the netlist of place-1 gives 49.8%. The outline is fixed at RTL
 freeze. SLVT cells stay at or under 32% of the cell count.
 
+RTL freeze
+----------
+
+RTL freeze is declared at RTL commit a8cd514, with the outline that run
+full-4 measured at the floorplan:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - Die
+     - 526.77
+     - 132.84
+     - 69,976
+   * - Core
+     - 524.61
+     - 130.68
+     - 68,556
+
+Utilization at the floorplan of run full-4 is 52.6% by the project's
+utilization check (standard cells 13,008 um2 and macros 23,033 um2 over the
+core), against the 52% start that the outline was sized for. From the freeze
+on, an RTL change needs a reason from a report, a review or a failing test,
+named in its commit message, and CI runs the coverage check (``signoff run
+--only ...,coverage`` in ``make ci``) on every change. The runs after the
+freeze have so far called for no RTL change: their misses are in the clock
+tree, hold repair and port-register skew.
+
 Floorplan
 ---------
 

@@ -10,7 +10,7 @@ The picture is the final layout of run full-3 (an earlier density picture of run
 
 The design is **not signed off**. The RTL, the bench, the models and the CI checks pass (`make ci` from a fresh clone with an empty HOME, this session). The first pass from a clean checkout to detailed routing (run full-3, `runs/full_3.rst`) misses timing after the clock tree: WNS -52.97 ps and hold -36.26 ps at global route, traced to the clock-gate placement passes, whose error grows every pass. It reached GDS and a whole sign-off run: SIGNOFF FAIL, setup -160.65 ps and hold -60.5 ps on the final database, with placement, macros, grid, routing, antenna, drc, lvs, corners, sdc, constrained, exceptions and record failing; the open items are listed in `signoff/pending`.
 
-RTL freeze is not declared: it waits for a whole sign-off run.
+RTL freeze is declared at RTL commit a8cd514 (the plan, section RTL freeze): die 526.77 x 132.84 um (69,976 um2), core 524.61 x 130.68 um (68,556 um2), 52.6% utilization at the floorplan of run full-4. From here on an RTL change needs a reason from a report, a review or a failing test, and CI runs the coverage check on every change.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
