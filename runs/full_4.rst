@@ -96,3 +96,24 @@ and 0 pin violations. After repair WNS -28.74 ps at SS
 (``u_fwd_ingress.u_buffer.gen_entry[6].data[60]/D``), TNS -0.84 ns, hold
 +10.92 ps at FF (``gen_group[0].u_event_pipe.out_data[2]/SI``), design area
 40,048 um2, 58% (full-3: -52.97 ps, -9.78 ns, hold -36.26 ps). 28 min.
+
+Detailed route (not finished)
+-----------------------------
+
+8 threads, started 19:52 UTC. Pin access 4.6 min; iteration 0: 45,852
+violations in 38 min (peak 40.9 GB); iteration 1: 8,679 violations in
+56 min (peak 44.8 GB); iteration 2 was at 7,379 violations at 70% after
+31 min. A 16 GB swap file was added by hand on the machine while it ran, since
+free memory had fallen to 3 GB of 48. At this pace the stage takes about five
+hours, as in run full-3, so full-4 did not reach GDS or a sign-off run in the
+time left, and the bus plan's routed column stays empty.
+
+Reading: full-3's record put its first 12 iterations at 58 minutes, which the
+pace here does not bear out; that figure was taken from a log that is lost and
+is not relied on. Where the violations lie was not read (the router writes its
+first report at iteration 5). Local cell density on ``5_1_grt.odb``, in 10 um
+bins of the area free of macros, is below 50% in most of the strip but reaches
+85 to 95% in 18 bins, all at the south edge and at the two ends (x 0 to 80 um
+and 460 to 520 um, y 0 to 50 um), where the ingress and egress logic and the
+port registers sit. Dense ASAP7 rows there are the first suspect for the
+router's time; the next run spreads them before routing is tried again.
