@@ -68,3 +68,13 @@ the fast corner with 8 ps. Areas are standard cells plus macros.
      - route clean; sign-off drc fails
      - 40,229 (global route)
      - `full_3.rst`
+   * - full-4
+     - a8cd514
+     - detailed route (not finished)
+     - -28.74 (global route)
+     - -0.84
+     - +10.92
+     - 0
+     - not finished
+     - 40,048 (global route)
+     - `full_4.rst`
