@@ -117,3 +117,19 @@ bins of the area free of macros, is below 50% in most of the strip but reaches
 and 460 to 520 um, y 0 to 50 um), where the ingress and egress logic and the
 port registers sit. Dense ASAP7 rows there are the first suspect for the
 router's time; the next run spreads them before routing is tried again.
+
+Next
+----
+
+* Read where the router's violations lie (its report at iteration 5, or a
+  report after iteration 1 on a short run), and spread the dense end and south
+  edge zones before routing again; judge the change at global route.
+* Port registers: 65.7 ps from the mean at SS after the tree, against the
+  41.7 ps bound. Their clock needs its own balancing (a branch of their own,
+  or leaf nets moved by ``insert_buffer -load_pins``) before repair runs.
+* Hold repair puts its buffers on shared input nets (five on
+  ``ret_in_valid``), which costs the clock-gate enables behind them up to
+  180 ps of setup. The hold misses come from the port registers' skew, so the
+  skew fix comes first.
+* The clock gates' clock pins arrive 120 to 140 ps before their registers,
+  which is the cost of every enable path into them.
