@@ -42,8 +42,8 @@ The project needs these tools on the machine; `.ci/run` stops if one is missing:
 | `make bench` | The bench on the RTL through `signoff run --only design,bench` |
 | `make debug` | A Verilator build of the bench for one run by hand (`build/debug/Vrpt_tracker_tb +test=NAME +period_ns=0.8333`) |
 | `make model` | The Murphi models of ordering and of the bank pipeline |
-| `make synth floorplan place` | Flow stages; each database is kept under `build/flow/results` (`cts`, `grt`, `route` and `final` exist but are not yet working) |
-| `make signoff` | Every result from the RTL to the GDS, then `signoff run` with `--record` and the project's own checks; about 3 hours to the GDS on 8 cores |
+| `make synth floorplan place cts grt route final` | Flow stages; each database is kept under `build/flow/results` |
+| `make signoff` | Every result from the RTL to the GDS, then `signoff run` with `--record` and the project's own checks; about 7 hours to the GDS on 8 cores in run full-3, five of them in detailed route, with up to 45 GB of memory |
 | `make checks` | The project's own checks (reset X check, scan shift, utilization, SLVT share, clock skew); `make bus-slack` gives the bus plan's slack figures, `make checks-test` runs every check on its failing case |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the committed files.
