@@ -47,7 +47,7 @@ Sign-off run (make signoff, signoff run --record)
 GDS reached: detailed route 0 violations after 32 iterations (5 h 11 min, peak 45.2 GB); static drop in the final report 1.62% VDD, 1.29% VSS. Verdict and failing items as printed::
 
    N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (no locked copy beside the clean clone, so nothing was compared; line shortened here)
    N/A   frozen       the configuration freezes nothing
    FAIL  antenna      0 of 1 items passed, 36 s
    PASS  size         2 of 2 items passed, 39 s
