@@ -100,13 +100,25 @@ and 0 pin violations. After repair WNS -28.74 ps at SS
 Detailed route (not finished)
 -----------------------------
 
-8 threads, started 19:52 UTC. Pin access 4.6 min; iteration 0: 45,852
-violations in 38 min (peak 40.9 GB); iteration 1: 8,679 violations in
-56 min (peak 44.8 GB); iteration 2 was at 7,379 violations at 70% after
-31 min. A 16 GB swap file was added by hand on the machine while it ran, since
-free memory had fallen to 3 GB of 48. At this pace the stage takes about five
-hours, as in run full-3, so full-4 did not reach GDS or a sign-off run in the
-time left, and the bus plan's routed column stays empty.
+8 threads, started 19:52 UTC. Pin access 4.6 min; violations after each
+iteration: 45,852 (38 min, peak 40.9 GB), 8,679 (56 min, peak 44.8 GB), 7,104
+(46 min), 391 (30 min), 64 (9 min), 44 (2 min), 47 (3 min); the router then
+entered its stubborn-tiles iterations at 47 violations, the first of which was
+30% done after 8 minutes. A 16 GB swap file was added by hand on the machine
+while it ran, since free memory had fallen to 3 GB of 48 (the swap stayed
+unused). The run was stopped there, at 23:15 UTC, because the tail of detailed
+routing, the final stage and a sign-off run would not end within the session;
+full-4 did not reach GDS or a sign-off run, and the bus plan's routed column
+stays empty.
+
+The router's report after iteration 5 (``5_route_drc.rpt-5.rpt``) lists 44
+violations: 21 metal spacing, 6 shorts, 4 cut spacing, 4 end-of-line keep-out
+and 9 rechecks; 27 on M3, 6 on M2, 4 on M4, 4 on V3 and 3 on M6. 24 of them
+involve VDD or VSS, mostly signal wires on M3 beside the supply's via stacks
+(for example at x 3.98 um, y 9.16 um and at x 133.63 um, y 33.50 um). The
+long tail of full-3, which also ended at 0 violations only after 32
+iterations, is likely the same signal-to-supply spacing; the next run looks at
+the via stacks of the grid on M3 before routing.
 
 Reading: full-3's record put its first 12 iterations at 58 minutes, which the
 pace here does not bear out; that figure was taken from a log that is lost and
@@ -121,9 +133,10 @@ router's time; the next run spreads them before routing is tried again.
 Next
 ----
 
-* Read where the router's violations lie (its report at iteration 5, or a
-  report after iteration 1 on a short run), and spread the dense end and south
-  edge zones before routing again; judge the change at global route.
+* Detailed routing: clear the signal-to-supply spacing faults on M3 beside
+  the grid's via stacks, which make most of the stubborn violations, and
+  spread the dense end and south edge zones; judge the change at global
+  route, and read the router's report after a short run.
 * Port registers: 65.7 ps from the mean at SS after the tree, against the
   41.7 ps bound. Their clock needs its own balancing (a branch of their own,
   or leaf nets moved by ``insert_buffer -load_pins``) before repair runs.
@@ -133,3 +146,7 @@ Next
   skew fix comes first.
 * The clock gates' clock pins arrive 120 to 140 ps before their registers,
   which is the cost of every enable path into them.
+
+Picture: ``img/full_4_grt.png``, cell density of ``5_1_grt.odb`` of this run
+(``make flow-image IMAGE_STAGE=5_1_grt``): the 16 flow banks and the two
+counter macros in grey, the dense south band and east end in dark blue.

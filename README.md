@@ -8,7 +8,7 @@ The picture is the final layout of run full-3 (an earlier density picture of run
 
 ## Status
 
-The design is **not signed off**. The RTL, the bench, the models and the CI checks pass (`make ci` from a fresh clone with an empty HOME). The first pass from a clean checkout to GDS and a whole sign-off run (run full-3, `runs/full_3.rst`) ended SIGNOFF FAIL: setup -160.65 ps and hold -60.5 ps on the final database, with placement, macros, grid, routing, antenna, drc, lvs, corners, sdc, constrained, exceptions and record failing; the open items are listed in `signoff/pending`. Its clock-gate placement diverged. Run full-4 (`runs/full_4.rst`) places the gates from pin arrivals (gate errors -31 to +30 ps) and reached global route with no overflow, WNS -28.74 ps, TNS -0.84 ns and hold +10.92 ps at FF; port registers sit up to 65.7 ps from the mean clk arrival after the tree, against 41.7 ps.
+The design is **not signed off**. The RTL, the bench, the models and the CI checks pass (`make ci` from a fresh clone with an empty HOME). The first pass from a clean checkout to GDS and a whole sign-off run (run full-3, `runs/full_3.rst`) ended SIGNOFF FAIL: setup -160.65 ps and hold -60.5 ps on the final database, with placement, macros, grid, routing, antenna, drc, lvs, corners, sdc, constrained, exceptions and record failing; the open items are listed in `signoff/pending`. Its clock-gate placement diverged. Run full-4 (`runs/full_4.rst`) places the gates from pin arrivals (gate errors -31 to +30 ps) and reached global route with no overflow, WNS -28.74 ps, TNS -0.84 ns and hold +10.92 ps at FF; port registers sit up to 65.7 ps from the mean clk arrival after the tree, against 41.7 ps. Its detailed route was stopped at 47 violations (about 3.5 hours in), so it has no GDS or sign-off run, and the bus plan's routed slack column is still empty.
 
 RTL freeze is declared at RTL commit a8cd514 (the plan, section RTL freeze): die 526.77 x 132.84 um (69,976 um2), core 524.61 x 130.68 um (68,556 um2), 52.6% utilization at the floorplan of run full-4. From here on an RTL change needs a reason from a report, a review or a failing test, and CI runs the coverage check on every change.
 
