@@ -94,7 +94,12 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_report.tcl
 
 # DETAILED ROUTE
 # Each antenna repair round after detailed routing runs the router again; two rounds bound the stage.
+# The router stops after ten iterations. In run full-4 the first five took 3 hours and left 44
+# violations, and each later one cleared few of them (full-3 took 32 iterations and over 5 hours to
+# reach none). What is left goes to the route ECO, which reroutes only the nets in violation.
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+export DETAILED_ROUTE_END_ITERATION = 10
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_eco.tcl
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_setup.tcl
