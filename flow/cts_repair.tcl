@@ -3,8 +3,9 @@ foreach {iterm net} $::sram_clock_pins {
   $iterm connect $net
 }
 
-# CLOCK GATES
+# CLOCK GATES AND PORT REGISTERS
 source $::env(FLOW_DIR)/cts_gates.tcl
+source $::env(FLOW_DIR)/cts_ports.tcl
 
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the mean clock arrival at the registers, which the built tree sets.
