@@ -56,7 +56,11 @@ dict for {name unit} $owner {
 }
 
 # REGIONS
-# A region spans the given x range and grows up from the given y until it holds its cells.
+# A region spans the given x range and grows up from the given y until it holds its cells at
+# region_density. That is below the placement density, because the clock tree, the hold buffers and the
+# repairs add to each region's cells. Sized at 0.55, the end zones and the south band of run full-4 reached
+# 85 to 95% in 10 um bins, and 42 of the 44 violations left after the router's fifth iteration lay in them.
+set ::region_density 0.45
 proc add_region {name left right bottom names} {
   set block [ord::get_db_block]
   set area 0
@@ -64,7 +68,7 @@ proc add_region {name left right bottom names} {
     set master [[$block findInst $inst_name] getMaster]
     set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
   }
-  set top [expr {$bottom + round($area / $::env(PLACE_DENSITY) / ($right - $left))}]
+  set top [expr {$bottom + round($area / $::region_density / ($right - $left))}]
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region $left $bottom $right $top

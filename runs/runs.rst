@@ -78,3 +78,13 @@ the fast corner with 8 ps. Areas are standard cells plus macros.
      - not finished
      - 40,048 (global route)
      - `full_4.rst`
+   * - full-5
+     - a8cd514
+     - global route
+     - -2.48 (global route)
+     - -0.0099
+     - +13.11
+     - 0
+     - not run
+     - 39,934 (global route)
+     - `full_5.rst`
