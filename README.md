@@ -8,22 +8,22 @@ The picture is the final layout of run full-3 (an earlier density picture of run
 
 ## Status
 
-The design is **not signed off**. The RTL, the bench, the models and the CI checks pass (`make ci` from a fresh clone with an empty HOME). The first pass from a clean checkout to GDS and a whole sign-off run (run full-3, `runs/full_3.rst`) ended SIGNOFF FAIL: setup -160.65 ps and hold -60.5 ps on the final database, with placement, macros, grid, routing, antenna, drc, lvs, corners, sdc, constrained, exceptions and record failing; the open items are listed in `signoff/pending`. Its clock-gate placement diverged. Run full-4 (`runs/full_4.rst`) places the gates from pin arrivals (gate errors -31 to +30 ps) and reached global route with no overflow, WNS -28.74 ps, TNS -0.84 ns and hold +10.92 ps at FF; port registers sit up to 65.7 ps from the mean clk arrival after the tree, against 41.7 ps. Its detailed route was stopped at 47 violations (about 3.5 hours in), so it has no GDS or sign-off run, and the bus plan's routed slack column is still empty.
+The design is **not signed off**. The RTL, the bench, the models and the CI checks pass (`make ci` from a fresh clone with an empty HOME). The first pass from a clean checkout to GDS and a whole sign-off run (run full-3, `runs/full_3.rst`) ended SIGNOFF FAIL: setup -160.65 ps and hold -60.5 ps on the final database, with placement, macros, grid, routing, antenna, drc, lvs, corners, sdc, constrained, exceptions and record failing; the open items are listed in `signoff/pending`. Run full-4 (`runs/full_4.rst`) places the clock gates from pin arrivals and reached global route with WNS -28.74 ps; its detailed route was stopped at 47 violations. Run full-5 (`runs/full_5.rst`) gives the placement regions more room and reached global route with no overflow, WNS -2.48 ps, TNS -9.92 ps and hold +13.11 ps at FF, with port registers within 27.1 ps of the mean clk arrival after the tree (aim 30 ps, bound 41.7 ps). It has not been routed yet.
 
 RTL freeze is declared at RTL commit a8cd514 (the plan, section RTL freeze): die 526.77 x 132.84 um (69,976 um2), core 524.61 x 130.68 um (68,556 um2), 52.6% utilization at the floorplan of run full-4. From here on an RTL change needs a reason from a report, a review or a failing test, and CI runs the coverage check on every change.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.2 GHz (833 ps) at SS with OCV | WNS -28.74 ps, TNS -0.84 ns at global route; -160.65 ps at sign-off in full-3 | full-4 (c5bd332), full-3 |
+| Core clock | 1.2 GHz (833 ps) at SS with OCV | WNS -2.48 ps, TNS -9.92 ps at global route; -160.65 ps at sign-off in full-3 | full-5 (46ebcbb), full-3 |
 | Throughput | 2.4 G lookups/s | 2.4001 | bench `+test=workload` (a8cd514) |
 | Uncontended latency | at most 10 cycles, every bank and direction | 10 | bench `+test=latency` (a8cd514) |
 | Cells | about 50,000 (ceiling 100,000) | 83,488 after synthesis | full-4 (a8cd514) |
 | Utilization at start | 52% | 52.6% at floorplan (own check) | full-4 (a8cd514) |
 | SLVT share | at most 32% of cells | 3.9% in the final database | full-3 (2dfe1b2) |
 | Static IR drop | at most 3% per rail | 1.62% VDD, 1.29% VSS in the flow's final report; sign-off's ir item open | full-3 (2dfe1b2) |
-| Routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, no overflow at global route; full-3 detailed route 0 violations | full-4, full-3 |
-| Hold at SS and FF | no violation | +10.92 ps at FF at global route; -60.5 ps at sign-off in full-3 | full-4 (c5bd332), full-3 |
-| Port-register skew | within 41.7 ps of the mean clk arrival | 65.7 ps at SS, 55.7 ps at FF after the tree (own clock check) | full-4 (c5bd332) |
+| Routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, no overflow at global route; full-3 detailed route 0 violations | full-5, full-3 |
+| Hold at SS and FF | no violation | +13.11 ps at FF at global route; -60.5 ps at sign-off in full-3 | full-5 (46ebcbb), full-3 |
+| Port-register skew | within 41.7 ps of the mean clk arrival | 27.1 ps at SS, 16.5 ps at FF after the tree (own clock check) | full-5 (46ebcbb) |
 
 ## Tools
 
