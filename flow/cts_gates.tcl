@@ -208,8 +208,9 @@ for {set pass 0} {$pass < $passes} {incr pass} {
     if {$pass == 0} {
       # arrival wanted at the tap's input plus its stub
       set aim [expr {$target - $delay - $tap_delay}]
+      # The net may not share the buffer's name, since a Verilog module keeps both in one name space.
       set buffer [odb::dbInst_create $block $master "clock_gate_tap_$index"]
-      set output [odb::dbNet_create $block "clock_gate_tap_$index"]
+      set output [odb::dbNet_create $block "clock_gate_tap_${index}_out"]
       incr index
       $output setSigType CLOCK
       [$buffer findITerm Y] connect $output

@@ -78,7 +78,8 @@ foreach inst $gates {
     incr index
     set name "[$inst getName]_clone_$index"
     set clone [odb::dbInst_create $block [gate_master $cluster] $name]
-    set net [odb::dbNet_create $block $name]
+    # A Verilog module keeps instances and nets in one name space, so the net may not share the clone's name.
+    set net [odb::dbNet_create $block ${name}_out]
     $net setSigType CLOCK
     foreach pin {CLK ENA SE} {
       [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
