@@ -39,10 +39,12 @@ foreach clock {clk pclk} {
     set chain {}
     foreach entry [concat $east $west] { lappend chain [lindex $entry 2] }
 
-    # A chain must not end on the first stage of a synchronizer.
-    if {[string match *first_stage* [[lindex $chain end] getName]]} {
-      set chain [concat [lrange $chain 0 end-2] [lindex $chain end] [lindex $chain end-1]]
+    # A chain must not end on the first stage of a synchronizer, so the last other flop is moved to its end.
+    # Swapping the last two alone left chain 15 of run full-4b ending on u_regs.u_armed_sync.first_stage.
+    for {set last [expr {[llength $chain] - 1}]} {$last > 0} {incr last -1} {
+      if {![string match *first_stage* [[lindex $chain $last] getName]]} break
     }
+    set chain [concat [lreplace $chain $last $last] [list [lindex $chain $last]]]
     lappend order $chain
   }
 }
