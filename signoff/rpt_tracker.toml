@@ -60,3 +60,33 @@ reason = "request fields are held by the APB side from the request edge until th
 scheme = "qualified"
 from = ["u_regs.u_core.response_data", "u_regs.u_core.response_error"]
 reason = "response fields are held by the core side while its acknowledge is up; the APB side loads them only on the synchronized acknowledge"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words, so the byte address bits [1:0] are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "a transfer starts on PSEL in the setup phase and completes on PREADY, so PENABLE, which the protocol raises in between, is not needed"
+
+[[allow]]
+what = "unread_input"
+names = ["ret_in_data[102]", "ret_in_data[103]", "ret_in_data[104]", "ret_in_data[105]", "ret_in_data[106]", "ret_in_data[107]", "ret_in_data[108]", "ret_in_data[109]", "ret_in_data[110]", "ret_in_data[111]"]
+reason = "the proposed backend field of a descriptor is read on the forward port only and ignored on the return port"
+
+[[allow]]
+what = "constant_output"
+names = ["cnt_data[27]", "cnt_data[28]", "cnt_data[29]", "cnt_data[30]", "cnt_data[31]"]
+reason = "bits [31:27] of the counter stream word are reserved and always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["ret_in_data[98]", "ret_in_data[99]"]
+reason = "on the return port only FIN and RST choose the kind of a TCP descriptor, so SYN and ACK are not read there"
+
+[[allow]]
+what = "constant_output"
+names = ["ret_sts_data[27]", "ret_sts_data[28]"]
+reason = "the new and full flags of a result are always 0 on the return port, since only a forward open inserts an entry"
