@@ -78,6 +78,16 @@ the fast corner with 8 ps. Areas are standard cells plus macros.
      - not finished
      - 40,048 (global route)
      - `full_4.rst`
+   * - full-4b
+     - a8cd514
+     - GDS; SIGNOFF FAIL
+     - -53.39 (sign-off)
+     - -4.33
+     - -3.17 (sign-off)
+     - 0
+     - route 0 violations; sign-off drc 0
+     - 39,775 (sign-off)
+     - `full_4b.rst`
    * - full-5
      - a8cd514
      - global route
