@@ -35,98 +35,98 @@ unit that uses the bus, as written in the RTL.
      - 400
      - 1
      - M6
-     - to be measured on the routed database
+     - +7.6 ps (group, copy 2); station +134.8 ps
    * - Return request (valid and request)
      - 69
      - 4
      - 390
      - 1
      - M6
-     - to be measured on the routed database
+     - -8.6 ps (group, copy 3); station +105.1 ps
    * - Forward watermark
      - 10
      - 4
      - 400
      - 1
      - M6
-     - to be measured on the routed database
+     - +101.4 ps (group, copy 3); station +179.2 ps
    * - Return watermark
      - 10
      - 4
      - 390
      - 1
      - M6
-     - to be measured on the routed database
+     - +86.0 ps (group, copy 2); station +218.5 ps
    * - Forward result hop
      - 31
      - 4
      - 425
      - 0
      - M6
-     - to be measured on the routed database
+     - -15.8 ps (copy 3)
    * - Return result hop
      - 31
      - 4
      - 415
      - 0
      - M6
-     - to be measured on the routed database
+     - -30.2 ps (copy 0)
    * - Forward credits
      - 1
      - 4
      - 400
      - 1
      - M4
-     - to be measured on the routed database
+     - +197.5 ps (ingress, copy 3); stage +549.9 ps
    * - Return credits
      - 1
      - 4
      - 390
      - 1
      - M4
-     - to be measured on the routed database
+     - +309.9 ps (ingress, copy 1); stage +410.1 ps
    * - Counter events (valid and event)
      - 13
      - 4
      - 400
      - 1
      - M4
-     - to be measured on the routed database
+     - +307.5 ps (counters, copy 0); stage +401.2 ps
    * - Counter event credits
      - 1
      - 4
      - 400
      - 1
      - M4
-     - to be measured on the routed database
+     - +445.3 ps (group, copy 0); stage +579.0 ps
    * - Configuration (AGE_PERIOD)
      - 32
      - 4
      - 400
      - 2
      - M4
-     - to be measured on the routed database
+     - +10.5 ps (group, copy 1); stages +277.3 and +516.3 ps
    * - Return statistics to ``rpt_regs``
      - 3
      - 1
      - 470
      - 2
      - M4
-     - to be measured on the routed database
+     - +10.5 ps (into ``rpt_regs``); stages +241.3 and +445.9 ps
    * - Core reset
      - 1
      - 11
      - 470
      - 2
      - M4
-     - to be measured on the routed database
+     - +67.8 ps (into the counters); stages +360.0 and +617.8 ps
    * - Core enable
      - 1
      - 2
      - 470
      - 2
      - M4
-     - to be measured on the routed database
+     - +457.2 ps (stage 1, return copy); stage 2 +686.9 ps, ingress +632.9 ps
 
 * Each group gets its own copy of the request and watermark buses, each with
   one station, so a watermark passes exactly as many registers as the
@@ -292,9 +292,16 @@ segment of each bus over its copies. The check fails when a segment has no
 launch registers, no capture registers or no timed path, because such a row
 has no figure.
 
-No routed database exists yet, so no run has produced these figures. Figures
-from a run on a placed or clock-tree database use estimated wires and are not
-entered here.
+The figures are from the final database of run full-4b (RTL a8cd514, routed
+to 0 violations), ``make bus-slack`` with wires extracted from
+``6_final.spef``: 126 rows, all measured. Each entry gives the worst segment
+first, with the copy, then the best of the other segments. Three buses miss:
+both result hops (-15.8 and -30.2 ps), which have no station by design, and
+the return request's group segment (-8.6 ps), which ends in the group's
+arrival compares. The sign-off run of full-4b missed setup by 53.4 ps at a
+forward input port, so these three are not the worst paths of the design.
+Figures from a run on a placed or clock-tree database use estimated wires and
+are not entered here.
 
 Copies in the netlist
 ---------------------
