@@ -158,4 +158,19 @@ scan-cancel term), ``rpt_init.sv`` lines 24 and 31 (``sweeping``),
 ``rpt_bank.sv`` line 48 (a bank's ``rst_n`` stuck at 1) and
 ``rpt_counters_pipeline.sv`` line 122 (``slot_valid != '0`` stuck at 1).
 
+Own checks on the final database
+--------------------------------
+
+Run by ``make signoff`` after the sign-off run, on the databases of this run::
+
+   PASS scan shift: 16 chains, 151 to 1127 flops, 300 pattern bits each arrived
+   PASS utilization 52.6% (cells 13008 um2, macros 23033 um2, core 68556 um2) in 2_floorplan.odb
+   PASS SLVT share 3.9% (4766 of 122429 cells) in 6_final.odb
+   FAIL clock: port registers up to 66.0 ps from the mean clk arrival (slow) in 6_final.odb, wires extracted from 6_final.spef, above the bound of 41.7 ps
+   PASS bus slack: 126 rows in 6_final.odb, wires extracted from 6_final.spef, clocks propagated
+
+The own clock check gives the same port-register figures as sign-off's clocks
+check (66.0 ps at SS, 57.1 ps at FF; clk skew 100.7 ps at SS). The bus plan
+takes its routed slack column from the bus slack run.
+
 Picture: ``img/full_4b.png`` (final layout, fill included).
