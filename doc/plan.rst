@@ -533,6 +533,11 @@ Floorplan
 * The south band under the 84 um macros is 46.7 um high. The group
   controllers sit in it under their own banks, with the request stations
   halfway between each ingress and its group.
+* Each group's registers and the logic that feeds only them are held in a
+  placement region on the south edge under its banks, and the port logic of
+  each end in a region in the south of its zone. The regions are sized at 45%
+  cell density, below the placement's 55%, because the clock tree and the
+  hold buffers land in them too.
 * Forward, result, counter, APB, clock, reset and scan pins are on the west
   edge, and return and status pins on the east edge. The north and south edges
   take no pins.
@@ -602,7 +607,12 @@ at both ends therefore sit at the same tree depth as the banks.
   30 ps.
 * ``pclk`` drives only the APB side of ``rpt_regs`` and gets a small tree in
   the west zone.
-* Insertion delay and skew are to be measured after clock tree synthesis.
+* After the tree of run full-5 the ``clk`` insertion delay at SS is 563 to
+  627 ps with 64.5 ps of skew, and the port registers are within 27.1 ps of
+  the mean (16.5 ps at FF). In the routed run full-4b, whose east end zone
+  hung on a long branch of the tree, they were 66.0 ps out. A port register
+  that the tree leaves more than 20 ps from the mean is moved to a nearby leaf
+  that arrives closer to it.
 
 Clock domain crossings
 ----------------------
