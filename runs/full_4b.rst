@@ -168,6 +168,11 @@ Run by ``make signoff`` after the sign-off run, on the databases of this run::
    PASS SLVT share 3.9% (4766 of 122429 cells) in 6_final.odb
    FAIL clock: port registers up to 66.0 ps from the mean clk arrival (slow) in 6_final.odb, wires extracted from 6_final.spef, above the bound of 41.7 ps
    PASS bus slack: 126 rows in 6_final.odb, wires extracted from 6_final.spef, clocks propagated
+   PASS reset X check: no control output unknown in 740 clk cycles from the first edge after reset
+
+The reset X check is the four-state run on ``6_final.v``, started by hand
+beside ``make signoff`` with its own work folder (``make reset-xcheck-netlist
+CHECKS_WORK=build/checks4b``), since the sign-off target reaches it last.
 
 The own clock check gives the same port-register figures as sign-off's clocks
 check (66.0 ps at SS, 57.1 ps at FF; clk skew 100.7 ps at SS). The bus plan
