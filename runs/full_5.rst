@@ -99,7 +99,7 @@ faster here is not known until this database is routed.
 Not done in this run: detailed route, GDS and sign-off. The tree of this run
 was built before d99466b, so its clone and tap nets share their instances'
 names; in the global-route database kept in the build folder the 950 nets were
-renamed as in run full-4b. The scan stitching of ead7714 and the structure
-allowances came after this placement, so a route of this database will still
-show the chain that ends on a synchronizer. Picture: ``img/full_5_grt.png``
+renamed as in run full-4b. The scan stitching of ead7714 came after this
+placement, so a route of this database will still show the chain that ends on
+a synchronizer. Picture: ``img/full_5_grt.png``
 (global route).
