@@ -88,9 +88,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -delay_buffer_derat
 export HOLD_SLACK_MARGIN = 20
 export TNS_END_PERCENT = 10
 
-# Slew is repaired to 10% below the Liberty limit of 0.32 ns. With extracted wires, sign-off of run full-4b
-# found 22 pins at SS up to 0.3275 ns, which the repair at placement and global route had left just under
-# the limit on estimated wires.
+# Slew is repaired to 10% below the Liberty limit of 0.32 ns. The repairs at placement and global route
+# work on estimated wires, and with extracted wires sign-off of run full-4b found 22 pins at SS up to
+# 0.3275 ns.
 export SLEW_MARGIN = 10
 
 # GLOBAL ROUTE
