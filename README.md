@@ -8,7 +8,7 @@ The picture is the final layout of run full-4b, fill included: the 16 flow banks
 
 ## Status
 
-The design is **not signed off**. The RTL, the bench, the models and the CI checks pass (`make ci` from a fresh clone with an empty HOME). Run full-4b (`runs/full_4b.rst`) routed the global-route database of run full-4 to 0 router violations, reached GDS and ran the whole sign-off in both modes: SIGNOFF FAIL, with placement, macros, grid, routing, antenna, power, IR drop (0.70%), DRC, LVS, corners, parasitics, SDC, constraints, exceptions, equivalence, gate-level simulation and mutants passing, and six checks open in `signoff/pending`: setup -53.4 ps and hold -3.2 ps, port registers 66.0 ps from the mean clk arrival (bound 41.7 ps), slew on 22 pins just over 0.32 ns, 32 registers that synthesis recoded (rtl), one scan chain ending on a synchronizer (crossings) and the structure check's unlisted constant outputs and unread inputs (since allowed with their reasons). Run full-5 (`runs/full_5.rst`) gives the placement regions more room and reached global route with no overflow, WNS -2.48 ps, TNS -9.92 ps and hold +13.11 ps at FF, with port registers within 27.1 ps of the mean clk arrival after the tree (aim 30 ps). It has not been routed yet.
+The design is **not signed off**. The RTL, the bench, the models and the CI checks pass (`make ci` from a fresh clone with an empty HOME). Run full-4b (`runs/full_4b.rst`) routed the global-route database of run full-4 to 0 router violations, reached GDS and ran the whole sign-off in both modes: SIGNOFF FAIL, with placement, macros, grid, routing, antenna, power, IR drop (0.70%), DRC, LVS, corners, parasitics, SDC, constraints, exceptions, equivalence, gate-level simulation and mutants passing, and six checks open: setup -53.4 ps and hold -3.2 ps, port registers 66.0 ps from the mean clk arrival (bound 41.7 ps), slew on 22 pins just over 0.32 ns, 32 registers whose next state the comparison with the RTL does not match (rtl), one scan chain ending on a synchronizer (crossings) and the structure check's unlisted constant outputs and unread inputs, since allowed with their reasons, so five rows remain in `signoff/pending`. Run full-5 (`runs/full_5.rst`) gives the placement regions more room and reached global route with no overflow, WNS -2.48 ps, TNS -9.92 ps and hold +13.11 ps at FF, with port registers within 27.1 ps of the mean clk arrival after the tree (aim 30 ps). It has not been routed yet.
 
 RTL freeze is declared at RTL commit a8cd514 (the plan, section RTL freeze): die 526.77 x 132.84 um (69,976 um2), core 524.61 x 130.68 um (68,556 um2), 52.6% utilization at the floorplan of run full-4. From here on an RTL change needs a reason from a report, a review or a failing test, and CI runs the coverage check on every change.
 
