@@ -77,8 +77,9 @@ The worst setup path after global route is
 ``gen_group[0].u_group.gen_bank[0].u_bank.pointer[4]`` (-2.48 ps). The shift
 hold repair after the tree, with ``scan_en`` left free, stops at -91.29 ps on
 ``u_counters.u_stream.probed_data[55]/SE`` (in run full-4 at -83.18 ps on
-``u_counters.gen_pipeline[0].u_pipeline.tap_data[57]/SE``); that path is
-timed in shift mode only and is not repaired by any later stage.
+``u_counters.gen_pipeline[0].u_pipeline.tap_data[57]/SE``). That path is
+timed only while ``scan_en`` is left free, as in this repair; both sign-off
+modes hold ``scan_en`` constant, and full-4b's sign-off did not report it.
 
 Reading
 -------
