@@ -105,7 +105,8 @@ changes.
      - Minor
      - Q is planned at 8 and set by the throughput run, with the cell count
        taken at that depth.
-     - ``+test=workload`` at each candidate Q (q-trial), 2.4001 at Q = 6
+     - ``+test=workload`` at each candidate Q (q-trial), then at eight seeds:
+       Q = 6 blocked launches at three of them, Q = 8 at none (2.4001)
    * - R12
      - The bank's Liberty clock energy gives 3.4 mW per bank with a
        free-running clock, above the 1.6 mW estimate that sign-off adds.
@@ -209,7 +210,7 @@ that the change brings, each with its cover.
        it within three cycles, so traffic on one bank runs below one request
        a cycle.
      - Minor
-     - None needed. Uniformly hashed traffic keeps the full rate at Q = 6.
+     - None needed. Uniformly hashed traffic keeps the full rate at Q = 8.
      - ``+test=stalls``, ``+test=workload`` (2.4001)
    * - A5
      - The simpler rule, never to issue to a bank in its compare cycle, lost
@@ -243,7 +244,8 @@ plan, and each held. Its minor findings follow.
        descriptors gives 2.39996, below the goal, so a stall fails the run.
        The bench also counts every port cycle of the window in which a
        descriptor is due and the source holds no credit, and fails on any.
-       It counts 0 at Q = 6 and 560 in a trial build at Q = 4.
+       It counts 560 in a trial build at Q = 4, and at Q = 6 it found
+       blocked launches at seeds 2, 3 and 6, which set Q to 8.
      - ``+test=workload``
    * - A7
      - A forward and a return of one flow that reach their ports in the same

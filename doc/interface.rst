@@ -11,7 +11,7 @@ active-connection count for each of 1,024 backends and streams changed counts
 to the backend selector.
 
 Everything in this document can be observed at the ports and the APB
-registers. The module has one parameter, ``QUEUE_DEPTH`` (2 to 8, default 6),
+registers. The module has one parameter, ``QUEUE_DEPTH`` (2 to 8, default 8),
 which sets the depth of the internal request queues. It changes no format or
 rule in this document, only how often heavy traffic stalls.
 

@@ -328,11 +328,17 @@ RVT cells at the slow corner at each depth (q-trial):
      - 2.4001
      - 10,400
 
-Q = 6 is the smallest depth with no stall, and of the depths that hold the
-throughput it comes nearest the cell estimate, so ``QUEUE_DEPTH`` defaults to
-6. The queues then hold 8 x 6 x 68 = 3,264 bits of requests. The same run
-with the issue register in place still gives 2.4001 at Q = 6
-(``+test=workload``).
+That trial ran one seed. With the blocked-launch count of the bench (review
+A6), the workload at Q = 6 blocked launches at three of eight seeds
+(``+verilator+seed+N`` 1 to 8, RTL at 0.8333 ns): one forward launch at seed 2
+(2.4000), one forward and one return at seed 3 (2.3999), two return launches at
+seed 6 (2.3999). Sign-off's gate-level runs at seeds 2 and 3 of run full-6
+failed on the same launches. Q = 7 still blocked two return launches at seed 6,
+outside the measured window. Q = 8 blocked none at the eight seeds (2.4001
+each), so ``QUEUE_DEPTH`` defaults to 8, the top of the range that the
+architecture expected. The queues then hold 8 x 8 x 68 = 4,352 bits of
+requests, and the trial above puts a group at about 1,400 cells more than at
+Q = 6 (about 5,500 for the block, under the 100,000-cell ceiling).
 
 Input buffer
 ~~~~~~~~~~~~
@@ -766,7 +772,7 @@ and register read against the model.
      - Status
    * - ``+test=workload``
      - Sustained uniform traffic at one open or close a cycle, statistic reads
-       in traffic, activity for power. FIGURE glookups_per_s 2.4001 at Q = 6.
+       in traffic, activity for power. FIGURE glookups_per_s 2.4001 at Q = 8.
      - pass
    * - ``+test=latency``
      - Every bank and both directions with the other stream idle and

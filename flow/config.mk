@@ -89,6 +89,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -delay_buffer_derat
 export HOLD_SLACK_MARGIN = 30
 export TNS_END_PERCENT = 10
 
+# Setup is repaired with 15 ps to spare for the same change. Run full-6 reached -0.63 ps at global route
+# and -16.3 ps at sign-off on the extracted wires (the worst path ran on the same cells and clock tree), so
+# the estimates there read about 16 ps optimistic.
+export SETUP_SLACK_MARGIN = 15
+
 # Slew is repaired to 10% below the Liberty limit of 0.32 ns. The repairs at placement and global route
 # work on estimated wires, and with extracted wires sign-off of run full-4b found 22 pins at SS up to
 # 0.3275 ns.

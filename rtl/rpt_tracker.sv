@@ -2,7 +2,7 @@
 module rpt_tracker
   import rpt_pkg::*;
 #(
-  parameter int QUEUE_DEPTH = 6
+  parameter int QUEUE_DEPTH = 8
 ) (
   input  logic clk,
   input  logic rst_n,
