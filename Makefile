@@ -54,14 +54,18 @@ ci-early:
 # the project's own checks run on the same databases. Every step runs even if one before it fails; the
 # target fails if any does.
 OWN_CHECKS := checks checks-test bus-slack reset-xcheck-netlist check-views check-views-test
+FINAL_CHECK_ARGS = XCHECK_NETLIST=$(FINAL_RESULTS)/6_final.v SLVT_DB=$(FINAL_RESULTS)/6_final.odb \
+  SCAN_DB=$(FINAL_RESULTS)/6_final.odb CLOCK_DB=$(FINAL_RESULTS)/6_final.odb BUS_DB=$(FINAL_RESULTS)/6_final.odb
 
-# The views are built from the final database ahead of the sign-off run, which compares the committed ones.
+# The timing ECO makes the final database from the routed one, and the views are built from it ahead of the
+# sign-off run, which compares the committed ones.
 signoff: final
 	status=0; \
+	$(MAKE) --no-print-directory eco || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	signoff run $(CONFIG) -j $(JOBS) --record --out build/signoff || status=1; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) -k --no-print-directory $$check XCHECK_NETLIST=$(FLOW_RESULTS)/6_final.v || status=1; \
+	  $(MAKE) -k --no-print-directory $$check $(FINAL_CHECK_ARGS) || status=1; \
 	done; \
 	exit $$status
 

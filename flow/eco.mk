@@ -1,27 +1,41 @@
 # TIMING ECO ON THE ROUTED DATABASE
-# make eco repairs what sign-off still finds on the final database (slew, setup at SS, hold at FF), from
-# sign-off's own parasitics, and builds a new final database, netlist and GDS in the flow variant eco. The
-# base variant is only read. Run sign-off first, since the ECO reads its SPEF.
+# make eco turns the routed database of the base variant (only read) into the final database, netlist and
+# GDS of the flow variant eco, which sign-off, the views and the own checks read. It times the routed
+# database on its own extraction, made as the views make theirs, so make signoff needs no earlier sign-off
+# run.
+#
+# ECO_MODE=vt (the default, flow/eco_vt.tcl) moves the cells of every setup path under the flow's margin to
+# their SLVT twin of the same layout and takes back any swap that breaks the hold floor. Every wire stays
+# as routed. ECO_MODE=route (flow/eco.tcl) repairs with buffers and sizing and routes the changed nets
+# again; its detailed route reran over the whole design in run full-6 and was stopped, so it stays a
+# manual option.
 ECO_VARIANT ?= eco
+ECO_MODE ?= vt
 ECO_WORK ?= $(FLOW_WORK)
 ECO_SOURCE ?= $(FLOW_RESULTS)/6_final.odb
 ECO_SYNTH_NETLIST ?= $(FLOW_RESULTS)/1_2_yosys.v
-ECO_PARASITICS ?= build/signoff/parasitics
+ECO_PARASITICS ?= $(ECO_WORK)/eco_parasitics
 ECO_RESULTS = $(ECO_WORK)/results/asap7/rpt_tracker/$(ECO_VARIANT)
 
-# The work folder given after the flow's own on make's command line replaces it.
-ECO_ORFS = $(ORFS) WORK_HOME=$(abspath $(ECO_WORK)) FLOW_VARIANT=$(ECO_VARIANT)
+# The work folder given after the flow's own on make's command line replaces it. Four threads, pinned so
+# that a rerun repeats exactly.
+ECO_ORFS = $(ORFS) WORK_HOME=$(abspath $(ECO_WORK)) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=4
 
 .PHONY: eco eco-repair eco-final
 
 eco: eco-final
 
-# Repair, legalization, incremental global and detailed route and fill, written as 6_1_fill.odb
-eco-repair:
+# SS and FF take the kit's one set of extraction rules, each in a session of its own.
+$(ECO_PARASITICS)/%.spef: $(ECO_SOURCE) flow/views_extract.tcl
+	mkdir -p $(ECO_PARASITICS)
+	VIEWS_DB=$(ECO_SOURCE) VIEWS_CORNER=$* VIEWS_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	  VIEWS_SETRC=$(FLOW_HOME)/platforms/asap7/setRC.tcl VIEWS_SPEF=$@ \
+	  timeout 3600 openroad -exit -no_splash -threads 2 flow/views_extract.tcl > $(ECO_PARASITICS)/extract_$*.log 2>&1
+
+# Repair, written as 6_1_fill.odb of the ECO's variant
+eco-repair: $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef
 	test -f $(ECO_SOURCE)
-	test -f $(ECO_PARASITICS)/SS.spef
-	test -f $(ECO_PARASITICS)/FF.spef
-	ECO_SOURCE_DB=$(abspath $(ECO_SOURCE)) ECO_PARASITICS=$(abspath $(ECO_PARASITICS)) \
+	ECO_MODE=$(ECO_MODE) ECO_SOURCE_DB=$(abspath $(ECO_SOURCE)) ECO_PARASITICS=$(abspath $(ECO_PARASITICS)) \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco
 
 # The flow's own final report and GDS steps turn 6_1_fill.odb into 6_final.odb, .v, .def and .gds. Sign-off

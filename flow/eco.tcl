@@ -256,6 +256,19 @@ proc compare_states {before after} {
   return $changes
 }
 
+# MODE
+# vt (the default): threshold-voltage swaps only, which keep every wire as routed (eco_vt.tcl). route:
+# repair with buffers and sizing, legalization, an incremental global route and a detailed route (below).
+# On the full design that detailed route reran over every net (run full-6, stopped after 26 minutes at 40%
+# of its first iteration), so route is not the default.
+set eco_mode [expr {[env_var_exists_and_non_empty ECO_MODE] ? $::env(ECO_MODE) : "vt"}]
+if {$eco_mode eq "vt"} {
+  source $::env(FLOW_DIR)/eco_vt.tcl
+  exit
+} elseif {$eco_mode ne "route"} {
+  error "ECO: unknown ECO_MODE $eco_mode (vt or route)"
+}
+
 # REPAIR
 # Fillers come out so that new and resized cells find room, and go back after routing.
 set block [ord::get_db_block]

@@ -1,6 +1,9 @@
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK := build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/rpt_tracker/base
+# The timing ECO (eco.mk) turns the routed database into the final one that sign-off, the views and the
+# own checks of the final layout read.
+FINAL_RESULTS = $(FLOW_WORK)/results/asap7/rpt_tracker/eco
 
 # The platform sets DONT_USE_CELLS after the design config is read, so the list goes on the command line.
 # DFFHQx4 has no scan twin and is kept out of synthesis.

@@ -1,10 +1,10 @@
 # HAND-OFF VIEWS
-# Every view comes from the final database of the flow. A trial goes to another folder:
+# Every view comes from the final database, which the timing ECO writes. A trial goes to another folder:
 # make views VIEWS_DIR=build/h_views
 VIEWS_DIR ?= build/views
-VIEWS_DB ?= $(FLOW_RESULTS)/6_final.odb
-VIEWS_NETLIST ?= $(FLOW_RESULTS)/6_final.v
-VIEWS_GDS ?= $(FLOW_RESULTS)/6_final.gds
+VIEWS_DB ?= $(FINAL_RESULTS)/6_final.odb
+VIEWS_NETLIST ?= $(FINAL_RESULTS)/6_final.v
+VIEWS_GDS ?= $(FINAL_RESULTS)/6_final.gds
 
 VIEWS_SPEF_CORNERS := ss tt ff
 VIEWS_MODEL_CORNERS := ss ff

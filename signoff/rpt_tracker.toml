@@ -3,9 +3,9 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/asap7/rpt_tracker/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/rpt_tracker/base/6_final.odb"
-gds = "build/flow/results/asap7/rpt_tracker/base/6_final.gds"
+synth = "build/flow/results/asap7/rpt_tracker/eco/1_2_yosys.v"
+odb = "build/flow/results/asap7/rpt_tracker/eco/6_final.odb"
+gds = "build/flow/results/asap7/rpt_tracker/eco/6_final.gds"
 
 [[mode]]
 name = "func"
