@@ -108,3 +108,13 @@ the fast corner with 8 ps. Areas are standard cells plus macros.
      - route 0 violations; sign-off drc 0
      - 40,739 (sign-off)
      - `full_6.rst`
+   * - full-6-eco
+     - 9d79aa5
+     - GDS after the threshold-voltage ECO; sign-off in part
+     - +15.20 (sign-off)
+     - 0
+     - +14.49 (sign-off)
+     - 0 (wires unchanged)
+     - sign-off drc 0
+     - not recorded
+     - `full_6_eco.rst`
