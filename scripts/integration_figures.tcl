@@ -1,4 +1,4 @@
-set database build/flow/results/asap7/rpt_tracker/base/6_final.odb
+set database build/flow/results/asap7/rpt_tracker/eco/6_final.odb
 if {[info exists ::env(FIGURES_DB)]} {
   set database $::env(FIGURES_DB)
 }
