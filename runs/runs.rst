@@ -118,3 +118,13 @@ the fast corner with 8 ps. Areas are standard cells plus macros.
      - sign-off drc 0
      - not recorded
      - `full_6_eco.rst`
+   * - full-7
+     - d977452
+     - detailed route (iteration 8 running when recorded)
+     - +9.57 (global route)
+     - 0 (global route)
+     - not read
+     - 0
+     - 28 after iteration 7
+     - 35,355 (synthesis)
+     - `full_7.rst`
