@@ -73,7 +73,7 @@ The project needs these tools on the machine; `.ci/run` stops if one is missing:
 | `make debug` | A Verilator build of the bench for one run by hand (`build/debug/Vrpt_tracker_tb +test=NAME +period_ns=0.8333`) |
 | `make model` | The Murphi models of ordering and of the bank pipeline (about 8 minutes) |
 | `make synth floorplan place cts grt route final` | Flow stages; each database is kept under `build/flow/results` |
-| `make signoff` | Every result from the RTL to the GDS, the views, then `signoff run` with `--record` and the project's own checks; about 5 hours to the GDS on 8 cores (detailed route 2 h 52 min and 44.5 GB in run full-6), 5 minutes for the views and half an hour for the sign-off run |
+| `make signoff` | Every result from the RTL to the routed GDS, the timing ECO (`make eco`), the views, then `signoff run` with `--record` and the project's own checks on the ECO's database; about 5 to 6 hours to the routed GDS on 8 cores (detailed route 2 h 52 min and 44.5 GB in run full-6, over 3 h 36 min and 46.8 GB in run full-7), about half an hour for the ECO and its GDS, 5 minutes for the views and half an hour for the sign-off run |
 | `make eco` | The timing ECO on the routed database (also run by `make signoff`): cells of setup paths under the margin move to their SLVT twins of the same layout, no wire changes; written as the flow variant `eco`, which sign-off and the views read. `ECO_MODE=route` (buffers, sizing, rerouting) is a manual option whose detailed route reruns the whole design |
 | `make checks` | The project's own checks (reset X check, scan shift, utilization, SLVT share, clock skew); `make checks-test` runs every check on its failing case |
 
