@@ -99,10 +99,23 @@ further away than in run full-6.
 State when this record was written
 ----------------------------------
 
-The route stage had not ended. The steps after it run unattended
-(``build/ana`` is not part of the project; they are the steps of ``make
-signoff`` after ``final``, with ``make views-update`` before the sign-off run):
-the final stage, ``make eco``, ``make views`` and ``make views-update``, then
-``signoff run signoff/rpt_tracker.toml -j 8 --record`` and the own checks. No
-figure of this run after global route has been read here beyond the table
-above; the sign-off verdict of run full-7 is not known at this commit.
+The router's stubborn-tiles iteration 8 took 28 violations to 1, and
+iterations 9 and 10 left that one: an M3 spacing violation between
+``gen_group[2].u_group.gen_direction[0].gen_slot[7].slot_clk`` (a gated
+clock net) and VSS at (293.08, 12.94) um. The route ECO hook
+(``flow/route_eco.tcl``) then ripped that net and called the detailed router
+again, which started over the whole design from iteration 0 (1 violation at
+20% after 7 minutes, 41 to 44 GB), the same behaviour as the route mode of
+the timing ECO in run full-6. At 18:30 UTC, 4 h 16 min into the route stage,
+it was still running, so the stage's end, the final stage, ``make eco``, the
+views, the sign-off run and the own checks (run unattended afterwards by a
+script outside the project, the steps of ``make signoff`` after ``final`` with
+``make views-update`` before the sign-off run) had not happened. No figure of
+this run after the table above has been read; the sign-off verdict of run
+full-7 is not known at this commit.
+
+Weakness found: the route ECO hook cannot mend one violation cheaply on this
+design, since each detailed-route call in the stage's session reroutes every
+net. A single violation left by the router should instead be taken to the
+timing ECO's database and sign-off's drc check, or mended by a rerouting that
+holds the other nets; neither is done yet.

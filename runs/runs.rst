@@ -120,11 +120,11 @@ the fast corner with 8 ps. Areas are standard cells plus macros.
      - `full_6_eco.rst`
    * - full-7
      - d977452
-     - detailed route (iteration 8 running when recorded)
+     - detailed route (1 violation after iteration 10; route ECO rerunning the router when recorded)
      - +9.57 (global route)
      - 0 (global route)
      - not read
      - 0
-     - 28 after iteration 7
+     - 1 after iteration 10
      - 35,355 (synthesis)
      - `full_7.rst`
