@@ -112,6 +112,11 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_report.tcl
 # The router stops after ten iterations. In run full-4 the first five took 3 hours and left 44
 # violations, and each later one cleared few of them (full-3 took 32 iterations and over 5 hours to
 # reach none). What is left goes to the route ECO, which reroutes only the nets in violation.
+# The router runs on 14 of the machine's 15 cores (flow/route_setup.tcl). At 8 threads its memory grew from
+# about 18 GB at the start of iteration 0 to 44.5 GB (full-6) and 46.8 GB (full-7) and was not given back,
+# the pattern of the C library's per-thread heaps; flow.mk gives the route step the jemalloc allocator.
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_setup.tcl
+export ROUTE_THREADS = 14
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 export DETAILED_ROUTE_END_ITERATION = 10
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_eco.tcl

@@ -36,7 +36,13 @@ cts: place
 grt: cts
 	$(ORFS) grt
 
+# The route step runs with jemalloc in place of the C library's allocator (config.mk, detailed route). It
+# is taken from Debian's libjemalloc2; a missing library stops the step rather than routing without it.
+ROUTE_MALLOC := /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+route: private export LD_PRELOAD := $(ROUTE_MALLOC)
+
 route: grt
+	test -f $(ROUTE_MALLOC)
 	$(ORFS) route
 
 final: route

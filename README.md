@@ -63,6 +63,7 @@ The project needs these tools on the machine; `.ci/run` stops if one is missing:
 - OpenROAD-flow-scripts at `$FLOW_HOME` (default `/opt/orfs/flow`) with `openroad`, `sta`, `yosys` (with `read_slang`) and `klayout`.
 - Verilator 5 for the bench, Icarus Verilog for the four-state reset simulation.
 - `rumur` (Debian package) for `make model`.
+- jemalloc (Debian package `libjemalloc2`) for the detailed route step, which stops without it.
 
 ## Use
 
