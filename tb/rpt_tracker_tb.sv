@@ -784,6 +784,7 @@ module rpt_tracker_tb;
     rst_n = 1'b0;
     presetn = 1'b0;
     repeat (12) @(negedge clk);
+    $asserton(0, dut);
     judging = 1'b1;
     repeat (4) @(negedge pclk);
     presetn = 1'b1;
@@ -799,6 +800,7 @@ module rpt_tracker_tb;
     rst_n = 1'b0;
     presetn = 1'b0;
     repeat (12) @(negedge clk);
+    $asserton(0, dut);
     judging = 1'b1;
     #(period_ns * 0.37);
     rst_n = 1'b1;
@@ -1577,7 +1579,11 @@ module rpt_tracker_tb;
   endtask
 
   // SEQUENCE
+  // The design's own assertions start to judge once both resets have been held for 12 clk cycles. Under
+  // random register init (+verilator+rand+reset+2) the state and the synchronized resets are random until
+  // the first reset reaches them, and the assertions would judge that state at the first clk edge.
   initial begin
+    $assertoff(0, dut);
     rst_n = 1'b0;
     presetn = 1'b0;
     fwd_in_valid = 1'b0;
