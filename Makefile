@@ -57,11 +57,11 @@ OWN_CHECKS := checks checks-test bus-slack reset-xcheck-netlist check-views chec
 FINAL_CHECK_ARGS = XCHECK_NETLIST=$(FINAL_RESULTS)/6_final.v SLVT_DB=$(FINAL_RESULTS)/6_final.odb \
   SCAN_DB=$(FINAL_RESULTS)/6_final.odb CLOCK_DB=$(FINAL_RESULTS)/6_final.odb BUS_DB=$(FINAL_RESULTS)/6_final.odb
 
-# The timing ECO makes the final database from the routed one, and the views are built from it ahead of the
-# sign-off run, which compares the committed ones.
+# The timing ECO makes the final database from the routed one (its two extractions side by side), and the
+# views are built from it ahead of the sign-off run, which compares the committed ones.
 signoff: final
 	status=0; \
-	$(MAKE) --no-print-directory eco || status=1; \
+	$(MAKE) --no-print-directory -j2 eco || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	signoff run $(CONFIG) -j $(JOBS) --record --out build/signoff || status=1; \
 	for check in $(OWN_CHECKS); do \
