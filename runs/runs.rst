@@ -128,3 +128,13 @@ the fast corner with 8 ps. Areas are standard cells plus macros.
      - 1 after iteration 10
      - 35,355 (synthesis)
      - `full_7.rst`
+   * - full-8
+     - d977452
+     - detailed route (1 violation after iteration 10 as in full-7; route ECO hook at its second sweep when recorded)
+     - +9.57 (global route)
+     - 0 (global route)
+     - not read
+     - 0
+     - 1 after iteration 10; 300 after the ECO hook's iteration 0
+     - 35,355 (synthesis)
+     - `full_8.rst`
