@@ -109,17 +109,20 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_report.tcl
 
 # DETAILED ROUTE
 # Each antenna repair round after detailed routing runs the router again; two rounds bound the stage.
-# The router stops after ten iterations. In run full-4 the first five took 3 hours and left 44
-# violations, and each later one cleared few of them (full-3 took 32 iterations and over 5 hours to
-# reach none). What is left goes to the route ECO, which reroutes only the nets in violation.
+# The router stops after 32 iterations, or earlier once no violation is left. Runs full-7 and full-8 left
+# one violation (M3 spacing of a gated clock net to VSS) from iteration 8 to their limit of 10, and
+# iterations 9 and 10 took under half a minute each; run full-3 needed 32 iterations to reach none. A second
+# call of the router after the stage (the route ECO hook of runs full-7 and full-8) swept the whole design
+# again, 300 violations after its iteration 0 and over an hour, so the router's own later iterations,
+# whose costs on violations rise, take the last ones instead. What is left after them stays in the
+# database, and sign-off's DRC judges it.
 # The router runs on 14 of the machine's 15 cores (flow/route_setup.tcl). At 8 threads its memory grew from
 # about 18 GB at the start of iteration 0 to 44.5 GB (full-6) and 46.8 GB (full-7) and was not given back,
 # the pattern of the C library's per-thread heaps; flow.mk gives the route step the jemalloc allocator.
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_setup.tcl
 export ROUTE_THREADS = 14
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
-export DETAILED_ROUTE_END_ITERATION = 10
-export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_eco.tcl
+export DETAILED_ROUTE_END_ITERATION = 32
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_setup.tcl
