@@ -109,20 +109,21 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_report.tcl
 
 # DETAILED ROUTE
 # Each antenna repair round after detailed routing runs the router again; two rounds bound the stage.
-# The router stops after 32 iterations, or earlier once no violation is left. Runs full-7 and full-8 left
+# The router stops after iteration 16, or earlier once no violation is left. Runs full-7 and full-8 left
 # one violation (M3 spacing of a gated clock net to VSS) from iteration 8 to their limit of 10, and
-# iterations 9 and 10 took under half a minute each; run full-3 needed 32 iterations to reach none. A second
-# call of the router after the stage (the route ECO hook of runs full-7 and full-8) swept the whole design
-# again, 300 violations after its iteration 0 and over an hour, so the router's own later iterations,
-# whose costs on violations rise, take the last ones instead. What is left after them stays in the
-# database, and sign-off's DRC judges it.
+# iterations 9 and 10 took under half a minute each. Iterations 11 to 16 of the router's built-in
+# schedule reroute only the workers that hold a violation, at the doubled shape cost that iteration 10
+# began; iteration 17 rips up every net once more, as iterations 0 to 2 do (28 to 44 minutes each in
+# run full-8), and the stage leaves it out. A second call of the router after the stage (the route ECO hook of runs
+# full-7 and full-8) swept the whole design again, 300 violations after its iteration 0 and over an hour,
+# and is gone. What is left after iteration 16 stays in the database, and sign-off's DRC judges it.
 # The router runs on 14 of the machine's 15 cores (flow/route_setup.tcl). At 8 threads its memory grew from
 # about 18 GB at the start of iteration 0 to 44.5 GB (full-6) and 46.8 GB (full-7) and was not given back,
 # the pattern of the C library's per-thread heaps; flow.mk gives the route step the jemalloc allocator.
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_setup.tcl
 export ROUTE_THREADS = 14
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
-export DETAILED_ROUTE_END_ITERATION = 32
+export DETAILED_ROUTE_END_ITERATION = 16
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_setup.tcl
