@@ -17,7 +17,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLO
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ARGS)
 
-.PHONY: synth floorplan place cts grt route final flow-ci flow-ci-place flow-image check-floorplan check-floorplan-test
+.PHONY: synth floorplan place cts grt route route-steps final flow-ci flow-ci-place flow-image check-floorplan check-floorplan-test
 
 # STAGES
 # Each stage keeps its database under $(FLOW_RESULTS): 3_place, 4_cts, 5_1_grt, 5_route, 6_final.
@@ -47,6 +47,21 @@ route: grt
 
 final: route
 	$(ORFS) final
+
+# Trial of a detailed-route schedule from the global-route database (flow/route_steps.tcl), with the
+# route step's threads and allocator. It writes to its own folder and leaves the flow's results alone.
+ROUTE_SCHEDULE ?= repair
+# The route stage's thread count (ROUTE_THREADS in config.mk)
+ROUTE_STEPS_THREADS ?= 14
+ROUTE_STEPS_DIR = $(FLOW_WORK)/route_steps/$(ROUTE_SCHEDULE)
+route-steps: private export LD_PRELOAD := $(ROUTE_MALLOC)
+
+route-steps:
+	test -f $(ROUTE_MALLOC)
+	test -f $(FLOW_RESULTS)/5_1_grt.odb
+	mkdir -p $(ROUTE_STEPS_DIR)
+	ROUTE_SOURCE_DB=$(FLOW_RESULTS)/5_1_grt.odb ROUTE_STEPS_DIR=$(ROUTE_STEPS_DIR) ROUTE_SCHEDULE=$(ROUTE_SCHEDULE) \
+	  ROUTE_THREADS=$(ROUTE_STEPS_THREADS) openroad -exit -no_splash flow/route_steps.tcl > $(ROUTE_STEPS_DIR)/route_steps.log 2>&1
 
 # Any ORFS target, to restart from one step: make flow-do-3_3_place_gp, make flow-clean_place
 flow-%:
