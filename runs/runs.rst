@@ -138,3 +138,13 @@ the fast corner with 8 ps. Areas are standard cells plus macros.
      - 1 after iteration 10; 300 after the ECO hook's iteration 0
      - 35,355 (synthesis)
      - `full_8.rst`
+   * - full-9
+     - d977452
+     - global route as full-8 (slower machine); route schedule trial from its database, no route stage
+     - +9.57 (global route)
+     - 0 (global route)
+     - not read
+     - 0
+     - trial: 47,429 after iteration 0 (as full-8); step 1 not ended when recorded
+     - 35,355 (synthesis)
+     - `full_9.rst`

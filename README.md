@@ -17,7 +17,7 @@ Run full-6 (RTL 9d79aa5, flow 32b9ab4, `runs/full_6.rst`) reached GDS and a whol
 
 Closed in this run: hold (+12.7 ps at FF), port registers (40.8 ps from the mean clk arrival, bound 41.7 ps), slew, the rtl comparison (synthesis keeps equal registers apart), crossings (no chain ends on a synchronizer), and every bus segment of the bus plan (result hops +2.2 and +3.3 ps). All own checks pass. Detailed route took 2 h 52 min (full-4b 3 h 39 min) with 0 violations; peak memory stayed at 44.5 GB.
 
-Since then: the gate-level miss was read as a design fault, not the bench's: the RTL at queue depth 6 blocks launches at seeds 2, 3 and 6 too, so d977452 sets `QUEUE_DEPTH` to 8 (no blocked launch at seeds 1 to 8). The setup miss is closed by a threshold-voltage ECO on the routed database (`make eco`, part of `make signoff` from 3cfbd53): on full-6's database it moved 3,714 cells to their SLVT twins of the same layout, with no wire changed, and sign-off then read +15.2 ps setup at SS and +14.5 ps hold at FF, with equiv, rtl, LVS, DRC, routing, IR and power passing (run full-6-eco, `runs/full_6_eco.rst`, sign-off in part). Run full-7 (RTL d977452) is the first to carry both (`runs/full_7.rst`): 90,676 cells after synthesis, +9.57 ps setup and no overflow at global route, and a detailed route that left 1 violation after iteration 10 (peak memory 46.8 GB), whose route ECO hook was rerunning the router over the whole design when this was written. Its ECO, views and sign-off had not run, so its verdict is not known here. No release has been cut. Run full-8 (same RTL, `runs/full_8.rst`) repeated full-7 exactly to that last violation with the router on 14 threads and jemalloc (iterations 0 to 10 in 2 h 50 min against about 4 h, peak 42.6 GB); the route ECO hook's second sweep rerouted every net (300 violations after its iteration 0) and had not ended when the session stopped, so no sign-off verdict exists yet.
+Since then: the gate-level miss was read as a design fault, not the bench's: the RTL at queue depth 6 blocks launches at seeds 2, 3 and 6 too, so d977452 sets `QUEUE_DEPTH` to 8 (no blocked launch at seeds 1 to 8). The setup miss is closed by a threshold-voltage ECO on the routed database (`make eco`, part of `make signoff` from 3cfbd53): on full-6's database it moved 3,714 cells to their SLVT twins of the same layout, with no wire changed, and sign-off then read +15.2 ps setup at SS and +14.5 ps hold at FF, with equiv, rtl, LVS, DRC, routing, IR and power passing (run full-6-eco, `runs/full_6_eco.rst`, sign-off in part). Run full-7 (RTL d977452) is the first to carry both (`runs/full_7.rst`): 90,676 cells after synthesis, +9.57 ps setup and no overflow at global route, and a detailed route that left 1 violation after iteration 10 (peak memory 46.8 GB), whose route ECO hook was rerunning the router over the whole design when this was written. Its ECO, views and sign-off had not run, so its verdict is not known here. No release has been cut. Run full-8 (same RTL, `runs/full_8.rst`) repeated full-7 exactly to that last violation with the router on 14 threads and jemalloc (iterations 0 to 10 in 2 h 50 min against about 4 h, peak 42.6 GB); the route ECO hook's second sweep rerouted every net (300 violations after its iteration 0) and had not ended when the session stopped, so no sign-off verdict exists yet. Run full-9 (same RTL, `runs/full_9.rst`) ran on a machine whose stages took 1.5 to 2.4 times as long (3 h 58 min to global route, with every figure equal to full-8's), so no route stage was started; the route stage now stops after the router's iteration 16 without the ECO hook, which is not yet tried, and a trial of the router's schedule from its global-route database (`make route-steps`) is recorded there.
 
 
 The RTL froze at a8cd514 (the plan, section RTL freeze). One change followed, with the review finding A8 as its reason (9d79aa5: the bank's unused forwarding input for a scanner compare is removed). Outline: die 526.77 x 132.84 um (69,976 um2), core 524.61 x 130.68 um.
@@ -75,6 +75,7 @@ The project needs these tools on the machine; `.ci/run` stops if one is missing:
 | `make model` | The Murphi models of ordering and of the bank pipeline (about 8 minutes) |
 | `make synth floorplan place cts grt route final` | Flow stages; each database is kept under `build/flow/results` |
 | `make signoff` | Every result from the RTL to the routed GDS, the timing ECO (`make eco`), the views, then `signoff run` with `--record` and the project's own checks on the ECO's database; about 5 to 6 hours to the routed GDS on 8 cores (detailed route 2 h 52 min and 44.5 GB in run full-6, over 3 h 36 min and 46.8 GB in run full-7), about half an hour for the ECO and its GDS, 5 minutes for the views and half an hour for the sign-off run |
+| `make route-steps` | A trial of the detailed router's schedule from the global-route database (`flow/route_steps.tcl`, `ROUTE_SCHEDULE=repair` or `skip2`), into `build/flow/route_steps`; the route stage does not use it |
 | `make eco` | The timing ECO on the routed database (also run by `make signoff`): cells of setup paths under the margin move to their SLVT twins of the same layout, no wire changes; written as the flow variant `eco`, which sign-off and the views read. `ECO_MODE=route` (buffers, sizing, rerouting) is a manual option whose detailed route reruns the whole design |
 | `make checks` | The project's own checks (reset X check, scan shift, utilization, SLVT share, clock skew); `make checks-test` runs every check on its failing case |
 
