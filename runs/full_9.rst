@@ -127,9 +127,10 @@ the route stage:
      - 58.2 min (full-8: 28.1 min); peak 40.8 GB
    * - 1 (repair, offset 0)
      - ``7 0 8 8 32 8 0.95 0 false``
-     - not ended when recorded: 20% of its workers done after 17.5 min, at
-       a memory of up to 38.2 GB
-     - over 17.5 min
+     - not ended when recorded: the router's count stood at 47,429 with 20%
+       of its workers done (17.5 min) and at 34,748 with 40% done (36.8 min),
+       at a memory of up to 38.2 GB
+     - over 36.8 min
 
 Step 0's violations by type equal those of run full-8's iteration 0: on M2
 12,909 end-of-line keep-out, 6,355 recheck, 2,088 end-of-line and 2,036
@@ -144,9 +145,10 @@ Reading
   to be compared with run full-8 in units of its own iteration 0: there,
   iterations 1 and 2 together cost 2.8 iteration-0 times (80 minutes) and left
   8,770 violations, and iteration 3 cost 0.9 for 8,770 to 551.
-* Step 1 of the trial had done a fifth of its workers in 0.3 iteration-0
-  times when this record was written, so the whole step would take about 1.5;
-  how many violations it leaves was not yet known. A repair-only schedule
+* Step 1 of the trial had done 40% of its workers in 0.63 iteration-0 times
+  when this record was written, so the whole step would take about 1.6; how
+  many violations it leaves was not yet known (the count printed during a
+  step changes only as batches of workers end). A repair-only schedule
   gains only if its first steps leave about as few violations as iterations
   1 to 3 (551) in well under their 3.7 iteration-0 times.
 * The route stage keeps the router's own schedule until a trial has run to
