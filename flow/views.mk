@@ -100,7 +100,7 @@ check-views: check-views-lef check-views-model
 # The RTL's ports come from the elaborated top, with the SRAM and clock gate models in place of the kit's cells.
 $(VIEWS_CHECK)/rtl_ports.v: $(RTL_FILES) $(SIM_MODELS)
 	mkdir -p $(VIEWS_CHECK)
-	yosys -q -m slang -l $(VIEWS_CHECK)/rtl_ports.log -p "read_slang --top rpt_tracker $(RTL_FILES) $(SIM_MODELS); \
+	yosys -q -l $(VIEWS_CHECK)/rtl_ports.log -p "read_slang --top rpt_tracker $(RTL_FILES) $(SIM_MODELS); \
 	  hierarchy -top rpt_tracker; blackbox rpt_tracker; write_verilog -blackboxes $@"
 
 check-views-lef: $(VIEWS_CHECK)/rtl_ports.v
