@@ -47,3 +47,55 @@ To global route
 
 The same inputs gave the same databases a fourth time (runs full-7 to
 full-10).
+
+Detailed route, final database and ECO
+--------------------------------------
+
+The route stage (``5_2_route.log``, 14 threads, jemalloc) took 2 h 59 min 33 s
+at a peak of 43.7 GB. Its counts repeat full-8's through iteration 10 (47,429,
+9,900, 8,770, 551, 159, 57, 28, 28, 1, 1, 1), and iterations 11 to 16, the
+router's repair iterations at doubled shape cost, left the same one violation
+(``5_route_drc.rpt``): M3 spacing between
+``gen_group[2].u_group.gen_direction[0].gen_slot[7].slot_clk`` (a gated clock
+net) and VSS at (293.08, 12.94) to (293.11, 12.98) um. Raising the limit did
+not clear it; the cause lies in the inputs the router sees there (the gated
+clock net's route and the supply shapes beside it) and is not yet read from
+the layout. Sign-off's routing check allows no router marker, so this database
+cannot pass as it stands.
+
+The final stage took 12 min and the timing ECO (``make eco``, ``5_eco.log``)
+15 min: 2,792 cells to SLVT in two rounds, nothing placed or routed anew;
+on its own extraction setup WNS +16.27 ps and TNS 0 at SS, hold +12.88 ps at
+FF and +42.16 ps at SS, no slew miss at SS or FF. The views built in 7 min.
+
+Own checks on the ECO's database
+--------------------------------
+
+* ``checks``: fails on the clock check: port registers up to 43.9 ps from the
+  mean ``clk`` arrival at SS on the extracted final database, over the bound
+  of 41.7 ps (full-6: 40.8 ps). The other checks of the target were not read.
+* ``check-views``: fails on the model check, 686 faults, comparing the
+  committed Liberty models (of an earlier database) with flat timing of this
+  one; the views were not copied over (``make views-update``), so whether the
+  new models pass is not known.
+* ``checks-test``, ``bus-slack``, ``reset-xcheck-netlist`` and
+  ``check-views-test`` passed (make's exit status; their figures not read
+  here).
+
+Sign-off
+--------
+
+The sign-off run of the chain stopped at once with SIGNOFF ERROR: ``--record``
+and ``--release`` may not be given together ("CI and releases compare figures
+with the record; write it in a run of your own"). A run with ``--record``
+alone was started late in the session; its verdict is not in this record.
+
+Reading
+-------
+
+* Synthesis to the end of the route stage took 4 h 54 min; with final, ECO
+  and views 5 h 34 min. A whole ``make signoff`` with its sign-off run is
+  about 6 h here, over the 5 h aim.
+* Open for the next run: the one router violation (read the layout at that
+  place and change its cause before detailed route), and the port-register
+  spread of 43.9 ps.

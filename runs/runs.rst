@@ -148,3 +148,13 @@ the fast corner with 8 ps. Areas are standard cells plus macros.
      - trial: 47,429 after iteration 0 (as full-8); step 1 not ended when recorded
      - 35,355 (synthesis)
      - `full_9.rst`
+   * - full-10
+     - d977452
+     - route, final, ECO, views; sign-off run not ended when recorded
+     - +16.27 (ECO's own extraction, SS)
+     - +12.88 at FF (ECO's own extraction)
+     - not read
+     - 0
+     - 1 after iteration 16 (as after iteration 8)
+     - 35,355 (synthesis)
+     - `full_10.rst`
