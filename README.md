@@ -17,7 +17,7 @@ Run full-6 (RTL 9d79aa5, flow 32b9ab4, `runs/full_6.rst`) reached GDS and a whol
 
 Closed in this run: hold (+12.7 ps at FF), port registers (40.8 ps from the mean clk arrival, bound 41.7 ps), slew, the rtl comparison (synthesis keeps equal registers apart), crossings (no chain ends on a synchronizer), and every bus segment of the bus plan (result hops +2.2 and +3.3 ps). All own checks pass. Detailed route took 2 h 52 min (full-4b 3 h 39 min) with 0 violations; peak memory stayed at 44.5 GB.
 
-Since then: the gate-level miss was read as a design fault, not the bench's: the RTL at queue depth 6 blocks launches at seeds 2, 3 and 6 too, so d977452 sets `QUEUE_DEPTH` to 8 (no blocked launch at seeds 1 to 8). The setup miss is closed by a threshold-voltage ECO on the routed database (`make eco`, part of `make signoff` from 3cfbd53): on full-6's database it moved 3,714 cells to their SLVT twins of the same layout, with no wire changed, and sign-off then read +15.2 ps setup at SS and +14.5 ps hold at FF, with equiv, rtl, LVS, DRC, routing, IR and power passing (run full-6-eco, `runs/full_6_eco.rst`, sign-off in part). Run full-7 (RTL d977452) is the first to carry both (`runs/full_7.rst`): 90,676 cells after synthesis, +9.57 ps setup and no overflow at global route, and a detailed route that left 1 violation after iteration 10 (peak memory 46.8 GB), whose route ECO hook was rerunning the router over the whole design when this was written. Its ECO, views and sign-off had not run, so its verdict is not known here. No release has been cut. Run full-8 (same RTL, `runs/full_8.rst`) repeated full-7 exactly to that last violation with the router on 14 threads and jemalloc (iterations 0 to 10 in 2 h 50 min against about 4 h, peak 42.6 GB); the route ECO hook's second sweep rerouted every net (300 violations after its iteration 0) and had not ended when the session stopped, so no sign-off verdict exists yet. Run full-9 (same RTL, `runs/full_9.rst`) ran on a machine whose stages took 1.5 to 2.4 times as long (3 h 58 min to global route, with every figure equal to full-8's), so no route stage was started; the route stage now stops after the router's iteration 16 without the ECO hook, which is not yet tried, and a trial of the router's schedule from its global-route database (`make route-steps`) is recorded there.
+Since then: the gate-level miss was read as a design fault, not the bench's: the RTL at queue depth 6 blocks launches at seeds 2, 3 and 6 too, so d977452 sets `QUEUE_DEPTH` to 8 (no blocked launch at seeds 1 to 8). The setup miss is closed by a threshold-voltage ECO on the routed database (`make eco`, part of `make signoff` from 3cfbd53): on full-6's database it moved 3,714 cells to their SLVT twins of the same layout, with no wire changed, and sign-off then read +15.2 ps setup at SS and +14.5 ps hold at FF, with equiv, rtl, LVS, DRC, routing, IR and power passing (run full-6-eco, `runs/full_6_eco.rst`, sign-off in part). Run full-7 (RTL d977452) is the first to carry both (`runs/full_7.rst`): 90,676 cells after synthesis, +9.57 ps setup and no overflow at global route, and a detailed route that left 1 violation after iteration 10 (peak memory 46.8 GB), whose route ECO hook was rerunning the router over the whole design when this was written. Its ECO, views and sign-off had not run, so its verdict is not known here. No release has been cut. Run full-8 (same RTL, `runs/full_8.rst`) repeated full-7 exactly to that last violation with the router on 14 threads and jemalloc (iterations 0 to 10 in 2 h 50 min against about 4 h, peak 42.6 GB); the route ECO hook's second sweep rerouted every net (300 violations after its iteration 0) and had not ended when the session stopped, so no sign-off verdict exists yet. Run full-9 (same RTL, `runs/full_9.rst`) ran on a machine whose stages took 1.5 to 2.4 times as long (3 h 58 min to global route, with every figure equal to full-8's), so no route stage was started; the route stage now stops after the router's iteration 16 without the ECO hook, which is not yet tried, and a trial of the router's schedule from its global-route database (`make route-steps`) is recorded there. Run full-10 (same RTL, `runs/full_10.rst`) ran the route stage to iteration 16: the router left full-8's one violation (M3 spacing of a gated clock net to VSS), so sign-off's routing check cannot pass on that database; its ECO read setup +16.27 ps at SS and hold +12.88 ps at FF on its own extraction, and the own clock check found port registers 43.9 ps from the mean clk arrival (bound 41.7 ps). Its sign-off run had not ended when recorded, so no verdict exists for it.
 
 
 The RTL froze at a8cd514 (the plan, section RTL freeze). One change followed, with the review finding A8 as its reason (9d79aa5: the bank's unused forwarding input for a scanner compare is removed). Outline: die 526.77 x 132.84 um (69,976 um2), core 524.61 x 130.68 um.
