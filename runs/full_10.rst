@@ -99,3 +99,12 @@ Reading
 * Open for the next run: the one router violation (read the layout at that
   place and change its cause before detailed route), and the port-register
   spread of 43.9 ps.
+
+The final-stage picture of the base variant (``runs/img/full_10_final.png``,
+``make flow-image IMAGE_STAGE=6_final``) shows the 16 flow banks and two
+counter macros along the north edge and the cells spread over the rest of the
+strip, as in run full-9's global-route picture. The ECO changes no placement.
+
+The late sign-off run (``--record`` alone) had begun before the views were
+copied over, so its ``rebuilt`` check compared the old committed views with
+the new ones and failed on all three; ``make views-update`` followed at once.
