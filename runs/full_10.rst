@@ -108,3 +108,14 @@ strip, as in run full-9's global-route picture. The ECO changes no placement.
 The late sign-off run (``--record`` alone) had begun before the views were
 copied over, so its ``rebuilt`` check compared the old committed views with
 the new ones and failed on all three; ``make views-update`` followed at once.
+
+Where the last violation stands (read from ``5_route.odb`` with an odb query,
+not from a picture): its box, x 293.079 to 293.112 um and y 12.943 to 12.977
+um on M3, touches the east edge of the M3 pad (x 292.881 to 293.079 um) of
+the VSS via stack that joins the M2 rail at y 12.96 um to the M5 strap at x
+292.872 to 293.088 um. The gated clock net's M3 wire passes at less than M3
+spacing from that pad. This is the class that held out in run full-4 (signal
+wires beside the M3 pads of the supply stacks under the M5 straps); the stack
+on every rail under each M5 strap is the cause that the next run should
+change (fewer or thinner stacks where the drop budget allows, or a keep-out
+for signal M3 beside the pads), rather than more router iterations.
