@@ -119,3 +119,17 @@ wires beside the M3 pads of the supply stacks under the M5 straps); the stack
 on every rail under each M5 strap is the cause that the next run should
 change (fewer or thinner stacks where the drop budget allows, or a keep-out
 for signal M3 beside the pads), rather than more router iterations.
+
+Sign-off run (``--record``, partial reading)
+--------------------------------------------
+
+Read from the run's console output while it went on (not its report.json):
+lock, size, placement, structure, design, bench, grid, macros, coverage,
+crossings, equiv, lvs, electrical, parasitics, corners, power, mutants and rtl
+passed; antenna and frozen were N/A. ``rebuilt`` failed on the views before
+their update (above). ``slack`` and ``gatesim`` failed only on their pending
+rows: nothing failed under either row ("remove the row"), so setup and hold
+at every corner and the gate-level runs of this database pass, and both rows
+are removed from ``signoff/pending``. The remaining checks (routing, drc, ir
+and the rest) had not reported when this was written; ``routing`` is
+expected to fail on the one router violation.
