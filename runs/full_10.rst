@@ -133,3 +133,8 @@ at every corner and the gate-level runs of this database pass, and both rows
 are removed from ``signoff/pending``. The remaining checks (routing, drc, ir
 and the rest) had not reported when this was written; ``routing`` is
 expected to fail on the one router violation.
+
+By 1,186 s the run had also passed ir and drc (the kit's deck on 149 of 742
+windows, as the run's note says). ``routing`` had not reported when the
+session ended; no verdict of this run is recorded, and ``runs/signoff.csv``
+was not rewritten by it.
