@@ -6,7 +6,8 @@
 #
 # ECO_MODE=vt (the default, flow/eco_vt.tcl) moves the cells of every setup path under the flow's margin to
 # their SLVT twin of the same layout and takes back any swap that breaks the hold floor. Every wire stays
-# as routed. ECO_MODE=route (flow/eco.tcl) repairs with buffers and sizing and routes the changed nets
+# as routed. It then reads the router's last markers (flow/eco_route_rules.tcl) and takes the clock tree's
+# non-default rule off a net whose only marker is that rule's spacing to a supply shape. ECO_MODE=route (flow/eco.tcl) repairs with buffers and sizing and routes the changed nets
 # again; its detailed route reran over the whole design in run full-6 and was stopped, so it stays a
 # manual option.
 ECO_VARIANT ?= eco
@@ -15,6 +16,8 @@ ECO_WORK ?= $(FLOW_WORK)
 ECO_SOURCE ?= $(FLOW_RESULTS)/6_final.odb
 ECO_SYNTH_NETLIST ?= $(FLOW_RESULTS)/1_2_yosys.v
 ECO_PARASITICS ?= $(ECO_WORK)/eco_parasitics
+# The router's report of what its last iteration left in the routed database (flow/eco_route_rules.tcl)
+ECO_ROUTE_DRC ?= $(FLOW_WORK)/reports/asap7/rpt_tracker/base/5_route_drc.rpt
 ECO_RESULTS = $(ECO_WORK)/results/asap7/rpt_tracker/$(ECO_VARIANT)
 
 # The work folder given after the flow's own on make's command line replaces it. Four threads, pinned so
@@ -35,7 +38,9 @@ $(ECO_PARASITICS)/%.spef: $(ECO_SOURCE) flow/views_extract.tcl
 # Repair, written as 6_1_fill.odb of the ECO's variant
 eco-repair: $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef
 	test -f $(ECO_SOURCE)
+	test -f $(ECO_ROUTE_DRC)
 	ECO_MODE=$(ECO_MODE) ECO_SOURCE_DB=$(abspath $(ECO_SOURCE)) ECO_PARASITICS=$(abspath $(ECO_PARASITICS)) \
+	  ECO_ROUTE_DRC=$(abspath $(ECO_ROUTE_DRC)) \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco
 
 # The flow's own final report and GDS steps turn 6_1_fill.odb into 6_final.odb, .v, .def and .gds. Sign-off

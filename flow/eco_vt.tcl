@@ -162,6 +162,9 @@ if {[worst_slack slow max] < [dict get $reference_error slow]} {
     [worst_slack slow max]]
 }
 
+# ROUTER'S LAST MARKERS
+source $::env(FLOW_DIR)/eco_route_rules.tcl
+
 # RESULT
 # Written as the fill stage of the ECO's flow variant, which the flow's final report and GDS steps take up.
 write_db $::env(RESULTS_DIR)/6_1_fill.odb

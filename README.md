@@ -76,7 +76,7 @@ The project needs these tools on the machine; `.ci/run` stops if one is missing:
 | `make synth floorplan place cts grt route final` | Flow stages; each database is kept under `build/flow/results` |
 | `make signoff` | Every result from the RTL to the routed GDS, the timing ECO (`make eco`), the views, then `signoff run` with `--record` and the project's own checks on the ECO's database; about 5 to 6 hours to the routed GDS on 8 cores (detailed route 2 h 52 min and 44.5 GB in run full-6, over 3 h 36 min and 46.8 GB in run full-7), about half an hour for the ECO and its GDS, 5 minutes for the views and half an hour for the sign-off run |
 | `make route-steps` | A trial of the detailed router's schedule from the global-route database (`flow/route_steps.tcl`, `ROUTE_SCHEDULE=repair` or `skip2`), into `build/flow/route_steps`; the route stage does not use it |
-| `make eco` | The timing ECO on the routed database (also run by `make signoff`): cells of setup paths under the margin move to their SLVT twins of the same layout, no wire changes; written as the flow variant `eco`, which sign-off and the views read. `ECO_MODE=route` (buffers, sizing, rerouting) is a manual option whose detailed route reruns the whole design |
+| `make eco` | The timing ECO on the routed database (also run by `make signoff`): cells of setup paths under the margin move to their SLVT twins of the same layout, no wire changes; a router marker that misses only the clock tree's non-default spacing to a supply shape, with the layer's own spacing met, has that net's rule taken off (`flow/eco_route_rules.tcl`); written as the flow variant `eco`, which sign-off and the views read. `ECO_MODE=route` (buffers, sizing, rerouting) is a manual option whose detailed route reruns the whole design |
 | `make checks` | The project's own checks (reset X check, scan shift, utilization, SLVT share, clock skew); `make checks-test` runs every check on its failing case |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the committed files.
