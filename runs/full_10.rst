@@ -138,3 +138,64 @@ By 1,186 s the run had also passed ir and drc (the kit's deck on 149 of 742
 windows, as the run's note says). ``routing`` had not reported when the
 session ended; no verdict of this run is recorded, and ``runs/signoff.csv``
 was not rewritten by it.
+
+Route-rule ECO and a whole sign-off run (9a28eac)
+-------------------------------------------------
+
+Read from the layout database (the net's DEF entry and its non-default rule),
+the last router marker is not a miss of the technology's rules: the gated
+clock net runs on M3 at x 293.121 um from its clock gate down to the input pin
+of its root buffer, which the tree builder placed at x 293.112 um, against the
+M5 strap's VSS stack. The tree builder gives that net the rule ``CTS_NDR_563``
+(the layers' own widths, twice their spacing: 36 nm on M3). The wire's edge
+stands 33 nm from the stack's M3 pad, where the technology LEF asks 18 nm on
+M3 and has no wide-metal rule. The earlier readings of this record ("at less
+than M3 spacing") are wrong on that point.
+
+The ECO now reads the router's report of its last markers
+(``flow/eco_route_rules.tcl``): a spacing marker between a net under a
+non-default rule whose widths are the layers' own and one supply net, with a
+gap at or over the layer's own spacing, has that net's rule taken off, which
+changes no shape. Run full-10's one marker was taken so (``5_eco.log``:
+"gap 33 nm, layer spacing 18 nm, rule spacing 36 nm"). The timing ECO's
+figures are as before: 2,792 cells to SLVT, setup +16.27 ps at SS, hold
++12.88 ps at FF.
+
+``signoff run signoff/rpt_tracker.toml -j 11 --record`` on that database
+(28 min; ``runs/signoff.csv`` rewritten by it):
+
+.. code-block:: text
+
+   FAIL  clocks       15 of 16 items passed, 1618 s
+           fail port_skew/func/SS/clk: 0.043912 ns (at most 0.041665),
+           u_ret_ingress.u_buffer.gen_entry[2].data[38]$_DFF_P_/CLK at 0.534,
+           mean 0.4901; 16 of 2103 port registers over
+   PASS  routing      6 of 6 items passed, 1694 s
+           note: nets with a non-default rule were held to the LEF's spacing,
+           not to that rule's
+   SIGNOFF FAIL rpt_tracker (not signed off): 28 passed; failed: clocks;
+   not applicable: frozen, antenna, levels, faults, record
+
+Every other check passed: lock, rebuilt (the views of 4d4bbe3), size,
+placement, structure, design, bench, grid, coverage, crossings, equiv,
+gatesim, macros, lvs, electrical, parasitics, corners, slack, power, rtl, ir,
+drc (149 of 742 windows), mutants, constrained, sdc, routing and goals.
+Figures (``build/signoff/report.json``): setup +16.27 ps at SS, +164.1 at TT,
++224.0 at FF in func; hold +12.88 ps at FF, +23.76 at TT, +42.16 at SS; clk
+insertion 490.1 ps at SS with 81.8 ps skew, clock-pin slew 34.2 ps; port
+skew 43.9 ps at SS; IR drop 0.69% (4.84 mV); power 103.8 mW at the
+workload; 146,418 placed cells, 90,658 after synthesis; wire 1,059,111 um.
+
+As the routing note says, sign-off holds nets with a non-default rule to the
+LEF's spacing, so its routing check would also have passed without the
+route-rule step; the step stays, since the router's own report is what the
+flow reads.
+
+The one miss is the port-register spread, which the own clock check had found
+(43.9 ps). The late registers are the return ingress buffer's entries 1 to 5,
+the latest of all clk registers, each behind two BUFx8 (LVT) leaf buffers of
+its entry's clock gate, which the tree builder reached through a delay buffer
+(``delaybuf_4_clk``). A trial in a scratch session on the ECO's database
+(SS only, not committed) moved the 14 leaf buffers above the port registers
+later than 37 ps to their SLVT twins and read the latest port register at
+36.3 ps from the mean (mean 490.1 ps, unchanged to 0.03 ps).
