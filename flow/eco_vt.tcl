@@ -43,7 +43,20 @@ proc slvt_twin {master} {
 }
 
 # Data-path cells of a path, as pairs of timer and database instance: every instance on it but the
-# launching and capturing registers and macros.
+# launching and capturing registers, macros and the cells of the clock network. A path's pins include its
+# launch clock's path from the clock port. Until 2026-12 the cells that drive a clock net were taken as
+# well: in run full-10 the setup rounds moved 197 buffers of the clk tree to SLVT, the root's among them,
+# which took the mean clk arrival earlier and left the port registers of the return ingress buffer 43.9 ps
+# after it at SS, against 22.1 ps before the ECO (sign-off's clocks check failed at 41.67 ps).
+proc drives_clock {odb_inst} {
+  foreach iterm [$odb_inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc path_cells {end} {
   set cells {}
   foreach pin [[$end path] pins] {
@@ -55,7 +68,7 @@ proc path_cells {end} {
       error "ECO: no database instance for [get_full_name $inst]"
     }
     set master [$odb_inst getMaster]
-    if {[$master isSequential] || [$master isBlock]} continue
+    if {[$master isSequential] || [$master isBlock] || [drives_clock $odb_inst]} continue
     lappend cells [list $inst $odb_inst]
   }
   return $cells
@@ -80,6 +93,9 @@ foreach end [hold_ends $hold_floor] {
   dict set hold_before [get_full_name [$end pin]] [end_slack $end]
 }
 puts [format "ECO: %d endpoints under the hold floor of %.2f ps before the ECO" [dict size $hold_before] $hold_floor]
+
+# PORT-REGISTER CLOCK
+source $::env(FLOW_DIR)/eco_port_clock.tcl
 
 # SETUP
 set swapped [dict create]
@@ -140,6 +156,7 @@ for {set round 1} {1} {incr round} {
 }
 
 report_figures after
+puts "ECO port registers after: [port_summary [port_offsets]]"
 
 # CHANGES
 set repaired [cell_states $block]
