@@ -199,3 +199,82 @@ its entry's clock gate, which the tree builder reached through a delay buffer
 (SS only, not committed) moved the 14 leaf buffers above the port registers
 later than 37 ps to their SLVT twins and read the latest port register at
 36.3 ps from the mean (mean 490.1 ps, unchanged to 0.03 ps).
+
+Data-path ECO and SIGNOFF PASS (e362208)
+----------------------------------------
+
+Cause of the port-register miss: the timing ECO's setup rounds took every
+cell on a failing path, and a path's pins include its launch clock's path from
+the port. They had moved 197 buffers of the clk tree to SLVT, the root buffer
+``clkbuf_0_clk`` among them, which took the mean clk arrival earlier, left the
+return ingress buffer's port registers (never on a launch path that needed
+repair) 43.9 ps after it, and widened the skew from 51.7 to 81.8 ps at SS.
+The routed tree itself holds every port register within 22.1 ps. The ECO now
+swaps data-path cells only (a cell that drives a clock net is left out), and a
+port-register step measures the spread before and after; it found no port
+register over its aim of 37 ps and swapped nothing.
+
+.. list-table:: ECO on the routed database of run full-10 (``5_eco.log``, SS and FF from the ECO's own extraction)
+   :header-rows: 1
+
+   * - Figure
+     - 9a28eac (clock cells swapped)
+     - e362208 (data path only)
+   * - cells to SLVT
+     - 2,792 (197 of them clock buffers)
+     - 1,765
+   * - setup WNS at SS
+     - +16.27 ps
+     - +16.14 ps
+   * - hold WNS at FF
+     - +12.88 ps
+     - +15.37 ps
+   * - port registers from the mean clk arrival at SS
+     - -11.5 to +43.9 ps
+     - -18.5 to +22.1 ps
+
+``make views-update`` then rebuilt the views: the Liberty models at SS and FF
+change with the new SLVT set, the LEF does not. ``signoff run
+signoff/rpt_tracker.toml -j 11 --record`` on this database (31 min):
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 1822 s
+   PASS  clocks       16 of 16 items passed, 1833 s
+   PASS  sdc          21 of 21 items passed, 1834 s
+   SIGNOFF PASS rpt_tracker: 29 passed; not applicable: frozen, antenna,
+   levels, faults, record
+
+.. list-table:: Sign-off figures (``build/signoff/report.json``)
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - setup WNS, func
+     - +16.14 ps
+     - +144.0 ps
+     - +212.6 ps
+   * - hold WNS, func and shift
+     - +47.17 ps
+     - +31.42 ps
+     - +15.37 ps
+   * - mean clk arrival
+     - 537.1 ps
+     - 401.6 ps
+     - 325.7 ps
+
+Shift mode setup is +4.29 ns at SS. Clock skew 51.7 ps, port skew 22.1 ps,
+clock-pin slew 34.2 ps; IR drop 0.68% (4.76 mV); power 103.5 mW at the
+workload (24.9 mW clock, 45.6 mW macros, 2.5 mW leakage); 146,418 placed
+cells, 90,658 after synthesis, 61.96% utilization; wire 1,059,111 um with
+1,521,210 vias and no router marker. DRC ran on 149 of the die's 742 windows
+(the check's own sample); mutants 96.7% killed (80.0% of control mutants),
+with the five survivors of control logic named in the run's notes.
+
+Own checks on this database (``make checks`` and the rest of the sign-off
+target's own checks): all pass. Reset X check, scan shift (16 chains, 151 to
+1,237 flops), utilization 54.2% at the floorplan, SLVT share 4.8% (7,005 of
+146,418 cells), port registers up to 22.1 ps from the mean clk arrival at SS
+(aim 30 ps); the views' model check passes against flat timing.
