@@ -150,11 +150,11 @@ the fast corner with 8 ps. Areas are standard cells plus macros.
      - `full_9.rst`
    * - full-10
      - d977452
-     - route, final, ECO, views; sign-off run not ended when recorded
-     - +16.27 (ECO's own extraction, SS)
-     - +12.88 at FF (ECO's own extraction)
-     - not read
+     - route, final, ECO (e362208), views, sign-off: SIGNOFF PASS
+     - +16.14 (sign-off)
      - 0
-     - 1 after iteration 16 (as after iteration 8)
-     - 35,355 (synthesis)
+     - +15.37 at FF (sign-off)
+     - 0
+     - router 1 marker (a clock net's non-default spacing, taken off by the ECO); sign-off routing and DRC pass
+     - 42,205 (sign-off: cells 19,172, macros 23,033)
      - `full_10.rst`

@@ -2,43 +2,46 @@
 
 `rpt_tracker` is the return-path connection tracker of a load-balancing switch: one instance per packet pipeline. It takes one forward descriptor (client to VIP) and one return descriptor (server to client) per 1.2 GHz cycle, looks both up in a 16,384-connection flow table held in 16 SRAM banks, opens connections on a forward SYN and closes them on FIN or RST from either side, and streams active-connection counts for 1,024 backends to the backend selector. It is implemented flat in ASAP7 with OpenROAD-flow-scripts and the project's own Tcl hooks, as a 526.77 x 132.84 um strip with the forward side on the west edge and the return side on the east edge.
 
-![layout](runs/img/full_6.png)
+![layout](runs/img/full_10_final.png)
 
-The picture is the final layout of run full-6, fill included: the 16 flow banks (grey) along the north edge in face-to-face pairs with their logic in the channels, the counter macros in the 80 um west zone, the group logic in the south band, the forward side west and the return side east. Its global-route picture, `runs/img/full_6_grt.png`, shows where the cells sit.
+The picture is the final layout of run full-10: the 16 flow banks (grey) along the north edge in face-to-face pairs, the two counter macros in the west zone, and the standard cells (blue) in the channels and the south band, with the forward side west and the return side east.
 
 ## Status
 
-The design is **not signed off**. The RTL, the bench, the models and the CI checks pass (`make ci` from a fresh clone with an empty HOME, 9 minutes).
+The design is **signed off**: `signoff run signoff/rpt_tracker.toml --record` gives SIGNOFF PASS (29 checks passed, none pending; frozen, antenna, levels, faults and record not applicable) on the database of run full-10 (RTL d977452, flow 852e4d8, ECO e362208), and every own check passes on it (`runs/full_10.rst`). The RTL, the bench, the models and the CI checks pass (`make ci` from a fresh clone with an empty HOME, about 13 minutes).
 
-Run full-6 (RTL 9d79aa5, flow 32b9ab4, `runs/full_6.rst`) reached GDS and a whole sign-off in both modes: SIGNOFF FAIL with 23 checks passing and two rows left in `signoff/pending`:
+Closed since run full-6: the gate-level throughput miss (queue depth 8 in d977452), setup at SS (threshold-voltage ECO on the routed database), the router's last marker (a clock net's non-default spacing to a supply pad, taken off by the ECO with the layer's own spacing met), and the port-register spread (the ECO no longer swaps clock buffers).
 
-- setup -16.3 ps at SS in func, on 136 reg-to-reg endpoints (-0.81 ns in all), worst from a group's issue register to a bank's write register, where the capture clock is 99 ps early and 386 ps of the two clock paths are unshared;
-- gatesim: the workload's new blocked-launch check fails at seeds 2 and 3 (one forward launch in 32,000 waits for a credit, 2.39995 G lookups/s), cause not yet read.
+Open:
 
-Closed in this run: hold (+12.7 ps at FF), port registers (40.8 ps from the mean clk arrival, bound 41.7 ps), slew, the rtl comparison (synthesis keeps equal registers apart), crossings (no chain ends on a synchronizer), and every bus segment of the bus plan (result hops +2.2 and +3.3 ps). All own checks pass. Detailed route took 2 h 52 min (full-4b 3 h 39 min) with 0 violations; peak memory stayed at 44.5 GB.
+- A whole `make signoff` takes about 6 h on 8 cores (5 h 34 min to the views in run full-10, then about 30 minutes of sign-off), against an aim of 5 h. Detailed route alone took 3 h 0 min at a peak of 43.7 GB, against an aim of 32 GB. Its iterations 0 to 2 rip up every net and take 1 h 50 min, mostly for end-of-line keep-out and recheck markers on M2.
+- Five mutants of control logic survive the bench (sign-off's mutants check passes at 96.7% killed, 80.0% for control). Each needs a test that kills it.
+- The figures of the SRAM macros rest on the kit's typical-only abstract models, so every timing and power figure that involves them is an estimate.
 
-Since then: the gate-level miss was read as a design fault, not the bench's: the RTL at queue depth 6 blocks launches at seeds 2, 3 and 6 too, so d977452 sets `QUEUE_DEPTH` to 8 (no blocked launch at seeds 1 to 8). The setup miss is closed by a threshold-voltage ECO on the routed database (`make eco`, part of `make signoff` from 3cfbd53): on full-6's database it moved 3,714 cells to their SLVT twins of the same layout, with no wire changed, and sign-off then read +15.2 ps setup at SS and +14.5 ps hold at FF, with equiv, rtl, LVS, DRC, routing, IR and power passing (run full-6-eco, `runs/full_6_eco.rst`, sign-off in part). Run full-7 (RTL d977452) is the first to carry both (`runs/full_7.rst`): 90,676 cells after synthesis, +9.57 ps setup and no overflow at global route, and a detailed route that left 1 violation after iteration 10 (peak memory 46.8 GB), whose route ECO hook was rerunning the router over the whole design when this was written. Its ECO, views and sign-off had not run, so its verdict is not known here. No release has been cut. Run full-8 (same RTL, `runs/full_8.rst`) repeated full-7 exactly to that last violation with the router on 14 threads and jemalloc (iterations 0 to 10 in 2 h 50 min against about 4 h, peak 42.6 GB); the route ECO hook's second sweep rerouted every net (300 violations after its iteration 0) and had not ended when the session stopped, so no sign-off verdict exists yet. Run full-9 (same RTL, `runs/full_9.rst`) ran on a machine whose stages took 1.5 to 2.4 times as long (3 h 58 min to global route, with every figure equal to full-8's), so no route stage was started; the route stage now stops after the router's iteration 16 without the ECO hook, which is not yet tried, and a trial of the router's schedule from its global-route database (`make route-steps`) is recorded there. Run full-10 (same RTL, `runs/full_10.rst`) ran the route stage to iteration 16: the router left full-8's one violation (M3 spacing of a gated clock net to VSS), so sign-off's routing check cannot pass on that database; its ECO read setup +16.27 ps at SS and hold +12.88 ps at FF on its own extraction, and the own clock check found port registers 43.9 ps from the mean clk arrival (bound 41.7 ps). Its sign-off run had not ended when recorded, so no verdict exists for it.
-
-
-The RTL froze at a8cd514 (the plan, section RTL freeze). One change followed, with the review finding A8 as its reason (9d79aa5: the bank's unused forwarding input for a scanner compare is removed). Outline: die 526.77 x 132.84 um (69,976 um2), core 524.61 x 130.68 um.
+The RTL froze at a8cd514 (the plan, section RTL freeze). Two changes followed, each with its reason: 9d79aa5 removes the bank's unused forwarding input for a scanner compare (review finding A8), and d977452 sets the ingress queue depth to 8 after the gate-level runs showed blocked launches at depth 6. Outline: die 526.77 x 132.84 um (69,976 um2), core 524.61 x 130.68 um.
 
 ## Targets
 
-| Target | Limit | Measured | Run (commit) |
+All figures are from run full-10 (RTL d977452, ECO e362208) at sign-off (`runs/full_10.rst`, sign-off commit 2802728), unless the row names another source.
+
+| Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock | 1.2 GHz (833 ps) at SS with OCV | -16.3 ps at sign-off, 136 endpoints | full-6 (32b9ab4) |
-| Hold at SS and FF | no violation | +12.7 ps at FF, +46.2 ps at SS | full-6 |
-| Port-register skew | within 41.7 ps of the mean clk arrival | 40.8 ps at SS (aim 30 ps) | full-6 |
-| Slew | 0.32 ns | no pin over | full-6 |
-| Throughput | 2.4 G lookups/s | 2.4001 on the RTL; 2.39995 at seeds 2 and 3 on the netlists | bench (a860c04), full-6 gatesim |
-| Uncontended latency | at most 10 cycles, every bank and direction | 10 | bench `+test=latency` (a860c04) |
-| Cells | about 50,000 (ceiling 100,000) | 84,443 after synthesis, 136,581 placed with fill and taps | full-6 |
-| Utilization at start | 52% | 52.7% at the floorplan (own check), 59.8% final | full-6 |
-| Die area (goal) | at most 69,977 um2 | 69,976 um2 | full-6 |
-| SLVT share | at most 32% of cells | 2.1% | full-6 |
-| Static IR drop | at most 3% per rail; the plan gives the block 1.5% | 0.70% (4.9 mV) | full-6 |
-| Power at the workload | none | 100.6 mW | full-6 |
-| Routing | signals M1 to M7, power M8 and M9 | signals M2 to M7, 0 router violations, sign-off DRC 0, LVS pass | full-6 |
+| Core clock | 1.2 GHz (833 ps) at SS with 5% OCV | setup +16.1 ps at SS, +144.0 at TT, +212.6 at FF | sign-off slack |
+| APB and shift clocks | 10 ns | shift setup +4.29 ns at SS | sign-off slack |
+| Hold at SS, TT and FF | no violation | +15.4 ps at FF, +31.4 at TT, +47.2 at SS | sign-off slack |
+| Port-register skew | within 41.7 ps of the mean clk arrival | 22.1 ps at SS (aim 30 ps) | sign-off clocks, own clock check |
+| Clock tree | a built tree, clock-pin slew at most 60 ps | insertion 537 ps, skew 51.7 ps at SS; slew 34.2 ps | sign-off clocks |
+| Slew, capacitance | Liberty's and the SDC's limits | no pin over | sign-off electrical |
+| Throughput | 2.4 G lookups/s | 2.4001 on the RTL; gate-level runs pass | bench, sign-off gatesim |
+| Uncontended latency | at most 10 cycles, every bank and direction | 10 | bench `+test=latency` |
+| Cells | about 50,000 (ceiling 100,000) | 90,658 after synthesis, 146,418 placed with fill and taps | sign-off size |
+| Utilization at start | 52% | 54.2% at the floorplan (own check, bounds 49 to 55%), 62.0% final | own check, sign-off |
+| Die area (goal) | at most 69,977 um2 | 69,976 um2 | sign-off goals |
+| SLVT share | at most 32% of cells | 4.8% (7,005 cells) | own check |
+| Static IR drop | at most 3% per rail; the plan gives the block 1.5% | 0.68% (4.76 mV) | sign-off ir |
+| Power at the workload | none | 103.5 mW (24.9 mW clock, 45.6 mW macros, estimate) | sign-off power |
+| Routing | signals M1 to M7, power M8 and M9 | signals M2 to M7, 0 router markers, DRC and LVS pass | sign-off routing, drc, lvs |
+| Run time of `make signoff` (aim) | 5 h at 8 threads, 32 GB | about 6 h, 43.7 GB in detailed route | run full-10 |
 
 ## Hand-off
 
@@ -69,12 +72,12 @@ The project needs these tools on the machine; `.ci/run` stops if one is missing:
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (about 10 minutes): lock, design, bench, coverage and mutant checks; the flow through global placement with its constraint, macro, supply and floorplan checks; the early sign-off on that database |
+| `make ci` | The test command (about 13 minutes): lock, design, bench, coverage and mutant checks; the flow through global placement with its constraint, macro, supply and floorplan checks; the early sign-off on that database |
 | `make bench` | The bench on the RTL through `signoff run --only design,bench` |
 | `make debug` | A Verilator build of the bench for one run by hand (`build/debug/Vrpt_tracker_tb +test=NAME +period_ns=0.8333`) |
 | `make model` | The Murphi models of ordering and of the bank pipeline (about 8 minutes) |
 | `make synth floorplan place cts grt route final` | Flow stages; each database is kept under `build/flow/results` |
-| `make signoff` | Every result from the RTL to the routed GDS, the timing ECO (`make eco`), the views, then `signoff run` with `--record` and the project's own checks on the ECO's database; about 5 to 6 hours to the routed GDS on 8 cores (detailed route 2 h 52 min and 44.5 GB in run full-6, over 3 h 36 min and 46.8 GB in run full-7), about half an hour for the ECO and its GDS, 5 minutes for the views and half an hour for the sign-off run |
+| `make signoff` | Every result from the RTL to the routed GDS, the timing ECO (`make eco`), the views, then `signoff run` with `--record` and the project's own checks on the ECO's database; in run full-10 1 h 54 min to global route on 8 threads, 3 h 0 min of detailed route on 14 threads (peak 43.7 GB), 12 minutes for the final stage, 17 minutes for the ECO and its GDS, 6 minutes for the views and 31 minutes for the sign-off run |
 | `make route-steps` | A trial of the detailed router's schedule from the global-route database (`flow/route_steps.tcl`, `ROUTE_SCHEDULE=repair` or `skip2`), into `build/flow/route_steps`; the route stage does not use it |
 | `make eco` | The timing ECO on the routed database (also run by `make signoff`): cells of setup paths under the margin move to their SLVT twins of the same layout, no wire changes; a router marker that misses only the clock tree's non-default spacing to a supply shape, with the layer's own spacing met, has that net's rule taken off (`flow/eco_route_rules.tcl`); written as the flow variant `eco`, which sign-off and the views read. `ECO_MODE=route` (buffers, sizing, rerouting) is a manual option whose detailed route reruns the whole design |
 | `make checks` | The project's own checks (reset X check, scan shift, utilization, SLVT share, clock skew); `make checks-test` runs every check on its failing case |
