@@ -11,14 +11,14 @@ buses. The buses below are those that span more than a quarter of the strip
 Buses
 -----
 
-Spans are estimates from the floorplan of run full-6, with group centres at
+Spans are estimates from the floorplan of run full-10, with group centres at
 about x = 132, 235, 337 and 440 um in the core and the ingresses at about
-x = 40 and 507 um. The horizontal runs were planned on M6 over the bank row,
+x = 40 and 510 um. The horizontal runs were planned on M6 over the bank row,
 because the macro obstructions stop at M4, and on M4 in the south band, with
 M5 and M7 for the vertical hops. The stages are the register stages between the launching unit and the
 unit that uses the bus, as written in the RTL.
 
-.. list-table::
+.. list-table:: Buses, run full-10 (``make bus-slack`` on the ECO's final database, SS)
    :header-rows: 1
    :widths: 24 9 9 12 12 8 26
 
@@ -28,105 +28,105 @@ unit that uses the bus, as written in the RTL.
      - Longest span (um)
      - Stages on the way
      - Layers as routed
-     - Routed slack at SS (full-6)
+     - Routed slack at SS (full-10)
    * - Forward request (valid and request)
      - 69
      - 4
      - 400
      - 1
-     - M6 75%, M7 14%
-     - +3.6 ps (group, copy 0); station +104.7 ps
+     - M6 66%, M7 12%, M4 11%
+     - +19.5 ps (group, copy 3); station +63.7 ps
    * - Return request (valid and request)
      - 69
      - 4
      - 390
      - 1
-     - M6 76%, M7 14%
-     - +9.9 ps (group, copy 1); station +130.3 ps
+     - M6 68%, M7 15%
+     - +16.1 ps (group, copy 0); station +113.5 ps
    * - Forward watermark
      - 10
      - 4
      - 400
      - 1
-     - M6 65%, M7 23%
-     - +94.7 ps (group, copy 0); station +195.4 ps
+     - M6 65%, M7 21%
+     - +91.6 ps (group, copy 2); station +205.9 ps
    * - Return watermark
      - 10
      - 4
      - 390
      - 1
-     - M6 73%, M7 15%
-     - +88.3 ps (group, copy 3); station +257.0 ps
+     - M6 67%, M7 17%
+     - +88.7 ps (group, copy 3); station +220.7 ps
    * - Forward result hop
      - 31
      - 4
      - 425
      - 0
-     - M6 55%, M4 25%, M7 13%
-     - +3.3 ps (egress, copy 3)
+     - M6 48%, M4 30%, M7 10%
+     - +21.4 ps (egress, copy 3)
    * - Return result hop
      - 31
      - 4
      - 415
      - 0
-     - M6 39%, M4 32%, M7 18%
-     - +2.2 ps (egress, copy 0)
+     - M6 61%, M4 16%, M7 14%
+     - +16.6 ps (egress, copy 0)
    * - Forward credits
      - 1
      - 4
      - 400
      - 1
-     - M6 57%, M4 22%, M7 12%
-     - +150.2 ps (ingress, copy 3); stage +549.2 ps
+     - M6 55%, M4 25%, M7 11%
+     - +139.8 ps (ingress, copy 3); stage +570.4 ps
    * - Return credits
      - 1
      - 4
      - 390
      - 1
-     - M6 46%, M4 30%, M7 16%
-     - +231.7 ps (ingress, copy 0); stage +514.5 ps
+     - M6 44%, M4 31%, M7 13%
+     - +189.5 ps (ingress, copy 0); stage +548.0 ps
    * - Counter events (valid and event)
      - 13
      - 4
      - 400
      - 1
-     - M6 62%, M7 22%
-     - +341.0 ps (counters, copy 1); stage +349.1 ps
+     - M6 63%, M7 16%
+     - +305.3 ps (counters, copy 1); stage +337.4 ps
    * - Counter event credits
      - 1
      - 4
      - 400
      - 1
-     - M6 65%, M7 23%
-     - +460.3 ps (group, copy 1); stage +495.1 ps
+     - M6 70%, M7 18%
+     - +483.6 ps (group, copy 3); stage +616.8 ps
    * - Configuration (AGE_PERIOD)
      - 32
      - 4
      - 400
      - 2
-     - M6 64%, M7 23%
-     - +20.4 ps (group, copy 0); stage1 +248.7 ps, stage2 +553.9 ps
+     - M6 65%, M7 16%
+     - +25.4 ps (group, copy 1); stage1 +314.8 ps, stage2 +489.0 ps
    * - Return statistics to ``rpt_regs``
      - 3
      - 1
      - 470
      - 2
-     - M6 63%, M7 23%
-     - +18.9 ps (regs, copy 0); stage1 +296.1 ps, stage2 +496.8 ps
+     - M6 63%, M7 20%
+     - +26.5 ps (regs, copy 0); stage1 +316.6 ps, stage2 +479.0 ps
    * - Core reset
      - 1
      - 11
      - 470
      - 2
-     - M6 54%, M7 19%, M3 13%
-     - +176.3 ps (unit, copy counters); stage1 +302.2 ps, stage2 +622.9 ps
+     - M6 51%, M3 14%, M7 13%
+     - +125.3 ps (unit, copy counters); stage1 +282.4 ps, stage2 +594.7 ps
    * - Core enable
      - 1
      - 2
      - 470
      - 2
-     - M6 43%, M4 34%, M7 15%
-     - +295.0 ps (stage1, copy ret); ingress +611.4 ps, stage2 +638.0 ps
+     - M6 52%, M4 24%, M7 15%
+     - +303.3 ps (stage1, copy ret); ingress +592.2 ps, stage2 +597.1 ps
 
 * Each group gets its own copy of the request and watermark buses, each with
   one station, so a watermark passes exactly as many registers as the
@@ -150,11 +150,12 @@ the strip M6 again carries 440 (two copies of each direction) and M4 about
 46.7 um band, that is about 34% and 21% before the power straps are taken out.
 The flow routes the worst tenth of the nets by slack resistance-aware, which
 takes the long hops up to M6 and M7, but it gives no single net a layer range.
-The layer column is therefore read back from the final database of run full-6:
-the share of each layer (10% and up) in the routed length of the worst path of
-each bus, as ``make bus-slack`` prints it. The slack column comes from the same
-run, at SS with its extracted wires. Every segment meets timing, the result
-hops by the smallest margin (+2.2 and +3.3 ps).
+The layer column is therefore read back from the final database of run
+full-10 after its timing ECO: the share of each layer (10% and up) in the
+routed length of the worst path of each bus, as ``make bus-slack`` prints it.
+The slack column comes from the same database, at SS with its extracted wires.
+Every segment meets timing. The smallest margins are those of the return
+request's group segment (+16.1 ps) and the return result hop (+16.6 ps).
 
 Segments
 --------
@@ -297,14 +298,15 @@ segment of each bus over its copies. The check fails when a segment has no
 launch registers, no capture registers or no timed path, because such a row
 has no figure.
 
-The figures are from the final database of run full-4b (RTL a8cd514, routed
-to 0 violations), ``make bus-slack`` with wires extracted from
+The figures are from the final database of run full-10 (RTL d977452) after
+its timing ECO at flow e362208, ``make bus-slack`` with wires extracted from
 ``6_final.spef``: 126 rows, all measured. Each entry gives the worst segment
-first, with the copy, then the best of the other segments. Three buses miss:
-both result hops (-15.8 and -30.2 ps), which have no station by design, and
-the return request's group segment (-8.6 ps), which ends in the group's
-arrival compares. The sign-off run of full-4b missed setup by 53.4 ps at a
-forward input port, so these three are not the worst paths of the design.
+first, with its copy, then the worst slack of each other segment over its
+copies. No segment misses. The return request's group segment (+16.1 ps,
+copy 0) ends in the group's arrival compares. It matches the worst setup
+path of the sign-off run on that database, which runs from the return station
+of group 0 into the group (+16.14 ps at SS). The result hops, which have no
+station by design, follow at +16.6 and +21.4 ps.
 Figures from a run on a placed or clock-tree database use estimated wires and
 are not entered here.
 

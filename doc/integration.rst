@@ -8,12 +8,12 @@ forward, result, counter, APB, clock, reset and scan pins are on the west
 edge, and its return and status pins on the east edge. These notes give what
 the top needs to place, route, time and power the four instances.
 
-The clock and port figures come from run full-6 (RTL 9d79aa5), the latest run
-that reached GDS and a full sign-off (SIGNOFF FAIL with two items open, see its
-run record); the others still come from run full-4b (RTL a8cd514). Every
-table names the run and the source of its figures. A release run will replace
-them, one table per topic. The measured figures are made again on a new
-database, one corner per session, by::
+The measured figures come from run full-10 (RTL d977452) after its timing
+ECO at flow e362208, which moved 1,765 data-path cells to SLVT and left the
+clock network as routed. The sign-off run on that final database passed every
+check (SIGNOFF PASS). It was a recorded run, not a release run. Every table
+names the run and the source of its figures. The measured figures are made
+again on a new database, one corner per session, by::
 
    FIGURES_CORNER=SS openroad -exit -no_splash -threads 2 scripts/integration_figures.tcl
 
@@ -26,7 +26,7 @@ the database.
 Outline and orientation
 -----------------------
 
-.. list-table:: Outline, run full-4b (sign-off placement check and final database)
+.. list-table:: Outline, run full-10 (sign-off report and final database)
    :header-rows: 1
    :widths: 30 70
 
@@ -77,7 +77,7 @@ the span of each port group. The full order along each edge is printed by the
 figures script and is in the abstract LEF. Pins are 0.084 um deep and 0.024 um
 wide.
 
-.. list-table:: Pin spans on M4, run full-4b (figures script, final database)
+.. list-table:: Pin spans on M4, run full-10 (figures script, final database)
    :header-rows: 1
    :widths: 10 48 10 32
 
@@ -93,42 +93,42 @@ wide.
    * - west
      - ``cnt_valid``, ``cnt_data[31:0]``
      - 33
-     - 117.036 to 26.988
+     - 127.596 to 32.364
    * - west
      - ``scan_in[15:0]``, ``scan_out[15:0]``
      - 32
-     - 112.812 to 1.740
+     - 110.796 to 5.772
    * - west
      - ``fwd_res_valid``, ``fwd_res_data[28:0]``
      - 30
-     - 46.572 to 12.396
+     - 47.820 to 24.780
    * - west
      - ``fwd_in_valid``, ``fwd_in_data[127:0]``, ``fwd_in_credit``,
        ``fwd_in_ready``
      - 131
-     - 45.516 to 1.548
+     - 23.820 to 2.220
    * - west
      - ``rst_n``, ``pclk``, ``presetn``
      - 3
-     - 39.084, 35.532 and 24.876
+     - 38.892, 44.268 and 37.836
    * - west
      - ``apb_paddr[11:2]``, ``apb_psel``, ``apb_pwrite``,
        ``apb_pwdata[31:0]``, ``apb_prdata[31:0]``, ``apb_pready``,
        ``apb_pslverr``
      - 78
-     - 35.148 to 23.244
+     - 43.788 to 33.132
    * - east
      - ``ret_in_valid``, ``ret_in_data[127:0]``, ``ret_in_credit``,
        ``ret_in_ready``
      - 131
-     - 57.420 to 0.780
+     - 93.132 to 0.780
    * - east
      - ``ret_sts_valid``, ``ret_sts_data[29:0]``
      - 31
-     - 52.716 to 1.740
+     - 50.124 to 1.836
 
 The west edge has 312 pins and the east edge 162. The north and south edges
-have none. The return ports use only the south 58 um of the east edge, and
+have none. The return ports use only the south 94 um of the east edge, and
 ``ret_in_data[111:102]`` and ``ret_in_data[99:98]``, which the block does not
 read, are at its south end. The pin order is the placer's and will change
 from run to run, so the neighbours must take it from the LEF of each release.
@@ -139,7 +139,7 @@ Power
 Supply pins and grid
 ~~~~~~~~~~~~~~~~~~~~
 
-.. list-table:: Supply pins, run full-4b (figures script, final database)
+.. list-table:: Supply pins, run full-10 (figures script, final database)
    :header-rows: 1
 
    * - Net
@@ -179,7 +179,7 @@ The grid inside the block is:
      - 0.018, 0.54
    * - M5
      - Straps, and the connection to the SRAM pins on M4
-     - 0.216, 4.05 (2.7 in run full-4b)
+     - 0.216, 4.05
    * - M6
      - Straps
      - 0.288, 5.4
@@ -201,11 +201,12 @@ each cell. The drops of the top grid and the block grid add, so we share the
 limit between them:
 
 * The block takes 1.5% (10.5 mV at 0.7 V), from its M9 pins to any cell.
-  Its grid is sized to 1.25% at the workload's activity.
+  Its grid was sized to about 1.25% at the workload's activity, by the
+  flow's own estimate on the layout of run full-4b.
 * The top takes 1.5% (10.5 mV), from its supply to the M9 pins of each
   instance, with each instance drawing the workload current below.
 
-.. list-table:: Static IR drop, run full-4b (sign-off ir check, TT, workload power)
+.. list-table:: Static IR drop, run full-10 (sign-off ir check, TT, workload power)
    :header-rows: 1
 
    * - Rail
@@ -214,15 +215,15 @@ limit between them:
      - Worst point (um)
    * - VDD
      - 1.5%
-     - 0.70% (4.88 mV)
-     - ``clock_gate_tap_289`` at (303.7, 78.6)
+     - 0.68% (4.76 mV)
+     - ``clock_gate_tap_138`` at (400.5, 29.4)
    * - VSS
      - 1.5%
-     - 0.51% (3.54 mV)
-     - ``clock_gate_tap_221`` at (382.9, 17.3)
+     - 0.66% (4.63 mV)
+     - ``clock_gate_tap_538`` at (400.5, 29.7)
 
 Sign-off holds the block alone to 3%, so the 1.5% share is checked by
-reading this table, not by sign-off. Run full-4b had M5 straps at 2.7 um. The macro power in it rests on the
+reading this table, not by sign-off. The macro power in it rests on the
 abstract SRAM models of the kit and the estimates of 1.6 mW per bank and
 0.7 mW per counter macro, so the drop is an estimate.
 
@@ -233,27 +234,27 @@ Power is measured by sign-off on the sustained workload of the testbench
 (``+test=workload``) at TT, 0.7 V, with the extracted wires of the final
 database.
 
-.. list-table:: Power per instance, run full-4b (sign-off power check)
+.. list-table:: Power per instance, run full-10 (sign-off power check)
    :header-rows: 1
 
    * - Group
      - mW
    * - Clock network
-     - 23.9
+     - 24.9
    * - Registers
-     - 18.2
+     - 18.8
    * - Combinational cells
-     - 14.1
-   * - SRAM macros (18.7 from Liberty, 27.0 of estimates)
-     - 45.7
+     - 14.2
+   * - SRAM macros (18.6 from Liberty, 27.0 of estimates)
+     - 45.6
    * - Total (2.5 of it leakage)
-     - 101.9
+     - 103.5
 
-That is 146 mA per instance at 0.7 V, and 408 mW for the four instances. The
+That is 148 mA per instance at 0.7 V, and 414 mW for the four instances. The
 workload runs one descriptor a cycle on each port with one connection opened
 or closed a cycle.
 
-.. list-table:: Workload activity, run full-4b (figures script, sign-off activity)
+.. list-table:: Workload activity, run full-10 (figures script on the sign-off activity, run length and throughput from the sign-off report)
    :header-rows: 1
 
    * - Item
@@ -266,11 +267,11 @@ or closed a cycle.
        ``ret_sts_valid``
      - high in 91.1% of the run
    * - ``cnt_valid``
-     - high in 53.6% of the run
+     - high in 53.9% of the run
    * - Bank clocks
      - enabled in 24.2% of cycles (21.9% to 26.7% per bank), written in 7.0%
    * - Register outputs
-     - 0.055 transitions per ``clk`` cycle on average
+     - 0.050 transitions per ``clk`` cycle on average
 
 The activity comes from a simulation without cell delays, so glitch power is
 left out.
@@ -289,7 +290,7 @@ insertion delay below, so that the port registers of the neighbours see the
 edge at the mean arrival inside the block. The ``clk`` pin is at the north
 corner of the west edge.
 
-.. list-table:: Insertion delay in ps, run full-6 (figures script, extracted parasitics)
+.. list-table:: Insertion delay in ps, run full-10 (figures script, extracted parasitics)
    :header-rows: 1
 
    * - Corner
@@ -299,36 +300,36 @@ corner of the west edge.
      - ``clk`` skew
      - ``pclk`` mean (range)
    * - SS
-     - 475.8
-     - 516.6
-     - 539.2
-     - 63.5
-     - 94.6 (93.6 to 95.5)
+     - 512.8
+     - 537.1
+     - 564.5
+     - 51.7
+     - 104.2 (102.7 to 105.4)
    * - TT
-     - 354.5
-     - 386.3
-     - 406.1
-     - 51.6
-     - 67.7 (66.6 to 68.6)
+     - 382.1
+     - 401.6
+     - 420.6
+     - 38.5
+     - 75.4 (74.3 to 76.4)
    * - FF
-     - 286.7
-     - 313.2
-     - 331.7
-     - 45.0
-     - 53.1 (51.9 to 54.0)
+     - 308.9
+     - 325.7
+     - 342.3
+     - 33.4
+     - 59.5 (58.6 to 60.3)
 
-The means are taken over 16,922 ``clk`` and 151 ``pclk`` registers.
+The means are taken over 18,546 ``clk`` and 151 ``pclk`` registers.
 
 Port budgets count from the mean clock arrival at the registers. A port
 register is one that captures an input or launches an output of its
 interface. The next table gives how far the port registers of each interface
 lie from that mean. Block-level timing already uses the arrival of each
 register, so the top adds nothing for it. Sign-off bounds the offset to the
-larger of 5% of the period and 30 ps (41.7 ps for ``clk``). In full-6 the
-return side is the widest, at 40.8 ps at SS, inside the bound and above the
-flow's aim of 30 ps.
+larger of 5% of the period and 30 ps (41.7 ps for ``clk``). In full-10 the
+return descriptor inputs are the widest, at 22.1 ps at SS, which is within
+the flow's aim of 30 ps.
 
-.. list-table:: Port-register arrival in ps, earliest to latest (largest offset from the mean), run full-6 (figures script)
+.. list-table:: Port-register arrival in ps, earliest to latest (largest offset from the mean), run full-10 (figures script)
    :header-rows: 1
 
    * - Interface
@@ -338,34 +339,34 @@ flow's aim of 30 ps.
      - FF
    * - Forward descriptors in
      - 1,046
-     - 494.5 to 535.6 (22.1)
-     - 370.0 to 400.8 (16.2)
-     - 300.3 to 325.5 (12.9)
+     - 521.8 to 543.5 (15.4)
+     - 390.4 to 409.9 (11.1)
+     - 316.5 to 335.7 (10.0)
    * - Forward credit, ready and result out
      - 32
-     - 513.7 to 527.7 (11.0)
-     - 385.8 to 396.7 (10.4)
-     - 313.5 to 323.5 (10.3)
+     - 526.2 to 543.5 (11.0)
+     - 394.2 to 410.0 (8.4)
+     - 320.6 to 335.8 (10.1)
    * - Return descriptors in
      - 950
-     - 475.8 to 533.1 (40.8)
-     - 354.5 to 399.6 (31.7)
-     - 286.7 to 324.9 (26.5)
+     - 518.7 to 559.2 (22.1)
+     - 385.7 to 415.9 (15.9)
+     - 311.3 to 337.8 (14.4)
    * - Return credit, ready and status out
      - 31
-     - 507.7 to 523.1 (8.9)
-     - 379.2 to 392.0 (7.0)
-     - 306.9 to 318.8 (6.3)
+     - 527.2 to 554.5 (17.3)
+     - 394.1 to 417.6 (16.0)
+     - 319.9 to 341.2 (15.5)
    * - Counter stream out
      - 28
-     - 517.3 to 521.0 (4.3)
-     - 387.8 to 391.4 (5.1)
-     - 315.2 to 318.7 (5.6)
+     - 541.4 to 551.0 (13.8)
+     - 406.3 to 415.5 (14.0)
+     - 330.9 to 340.1 (14.4)
    * - APB (``pclk``)
      - 104
-     - 93.6 to 95.5 (1.0)
-     - 66.6 to 68.6 (1.1)
-     - 51.9 to 54.0 (1.2)
+     - 102.8 to 105.4 (1.4)
+     - 74.4 to 76.4 (1.0)
+     - 58.6 to 60.3 (0.9)
 
 Port budgets
 ------------
@@ -434,10 +435,12 @@ period of their own clock, so the top needs no timing on them beyond its own
 reset tree.
 
 The worst slack of each interface shows how much of its budget is real. In
-full-6 every port path meets at SS, the descriptor inputs by less than 5 ps,
-so a neighbour that uses the whole 330 ps has no margin left in a flat check.
+full-10 every port path meets at SS. The descriptor inputs have the least
+slack (+18.2 ps on the return side and +26.9 ps on the forward side), so a
+neighbour that uses the whole 330 ps keeps less than 30 ps of margin in a flat
+check.
 
-.. list-table:: Worst port slack in ps, run full-6 (figures script, extracted parasitics)
+.. list-table:: Worst port slack in ps, run full-10 (figures script, extracted parasitics)
    :header-rows: 1
 
    * - Interface
@@ -445,29 +448,29 @@ so a neighbour that uses the whole 330 ps has no margin left in a flat check.
      - Hold, SS
      - Hold, FF
    * - Forward descriptors in
-     - +4.8
-     - +90.0
-     - +31.7
+     - +26.9
+     - +109.8
+     - +38.7
    * - Forward credit, ready and results out
-     - +211.0
-     - +99.2
-     - +49.8
+     - +206.2
+     - +105.8
+     - +51.4
    * - Return descriptors in
-     - +4.4
-     - +87.4
-     - +38.6
+     - +18.2
+     - +96.7
+     - +30.2
    * - Return credit, ready and status out
-     - +300.1
-     - +95.4
-     - +46.8
+     - +297.7
+     - +91.3
+     - +43.6
    * - Counter stream out
-     - +150.0
-     - +103.3
-     - +51.5
+     - +118.7
+     - +109.3
+     - +56.2
    * - APB in
-     - +4,273.4
-     - +68.1
-     - +26.3
+     - +4,285.7
+     - +75.2
+     - +28.1
 
 Resets
 ------
@@ -523,32 +526,31 @@ macros are not scanned. The scan flops have only an inverting output, so
 some chains deliver ``scan_in`` inverted at ``scan_out``, as the table
 shows.
 
-.. list-table:: Scan chains, run full-4b (scan shift check on the final database)
+.. list-table:: Scan chains, run full-10 (scan shift check on the final database)
    :header-rows: 1
 
    * - Chain
      - Clock
      - Flops
      - ``scan_out`` inverted
-   * - 0
+   * - 0, 1, 3, 5, 6, 8, 10, 11, 13
      - ``clk``
-     - 1,126
+     - 1,236 each
      - no
-   * - 1 to 14
+   * - 2, 4, 7, 9, 12, 14
      - ``clk``
-     - 1,127 each
+     - 1,237 each
      - yes
    * - 15
      - ``pclk``
      - 151
      - yes
 
-That is 16,904 ``clk`` flops and 151 ``pclk`` flops. The scan shift
-simulation passed through all 16 chains. In full-4b chain 15 ends on the
-first stage of a synchronizer, which the crossing check of sign-off rejects.
-The stitching has since been changed so that no chain ends on one, which
-takes effect at the next placement. One shift path of full-4b also misses
-hold by 3.2 ps at FF.
+That is 18,546 ``clk`` flops and 151 ``pclk`` flops, every register of the
+block. The scan shift simulation passed through all 16 chains. The crossing
+check of sign-off, which rejected run full-4b because its chain 15 ended on
+the first stage of a synchronizer, passes on full-10. Every shift-mode path
+of full-10 meets hold, with +15.4 ps at FF as the smallest margin.
 
 Views
 -----
@@ -576,7 +578,6 @@ leaves something out:
 * The GDS has no layout for the SRAM macros, which the kit supplies as
   abstracts only. DRC ran with them as black boxes, and LVS traced the metal
   to the cell pins without device extraction, since ASAP7 has no LVS deck.
-* The netlist is the final one, with the scan chains stitched. Full-4b has
-  open sign-off items (setup, hold, port-register offset, slew, the RTL
-  comparison and the crossing check), which the views carry until a release
-  run replaces them.
+* The netlist is the final one of run full-10's ECO, with the scan chains
+  stitched. The sign-off run on that database compared these views with ones
+  rebuilt from it and found no difference.
