@@ -11,7 +11,8 @@ the top needs to place, route, time and power the four instances.
 The measured figures come from run full-10 (RTL d977452) after its timing
 ECO at flow e362208, which moved 1,765 data-path cells to SLVT and left the
 clock network as routed. The sign-off run on that final database passed every
-check (SIGNOFF PASS). It was a recorded run, not a release run. Every table
+check (SIGNOFF PASS), and the release run of version 1.0 passed on the same
+database. Every table
 names the run and the source of its figures. The measured figures are made
 again on a new database, one corner per session, by::
 

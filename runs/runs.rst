@@ -150,7 +150,7 @@ the fast corner with 8 ps. Areas are standard cells plus macros.
      - `full_9.rst`
    * - full-10
      - d977452
-     - route, final, ECO (e362208), views, sign-off: SIGNOFF PASS
+     - route, final, ECO (e362208), views, sign-off and release run: SIGNOFF PASS (release 1.0)
      - +16.14 (sign-off)
      - 0
      - +15.37 at FF (sign-off)

@@ -8,7 +8,7 @@ The picture is the final layout of run full-10: the 16 flow banks (grey) along t
 
 ## Status
 
-The design is **signed off**: `signoff run signoff/rpt_tracker.toml --record` gives SIGNOFF PASS (29 checks passed, none pending; frozen, antenna, levels, faults and record not applicable) on the database of run full-10 (RTL d977452, flow 852e4d8, ECO e362208), and every own check passes on it (`runs/full_10.rst`). The RTL, the bench, the models and the CI checks pass (`make ci` from a fresh clone with an empty HOME, about 13 minutes).
+Release 1.0 is run full-10 after its timing ECO: `signoff run signoff/rpt_tracker.toml --release` gives SIGNOFF PASS with 30 checks passed (`runs/release_1_0.rst`). The design is **signed off**: `signoff run signoff/rpt_tracker.toml --record` gives SIGNOFF PASS (29 checks passed, none pending; frozen, antenna, levels, faults and record not applicable) on the database of run full-10 (RTL d977452, flow 852e4d8, ECO e362208), and every own check passes on it (`runs/full_10.rst`). The RTL, the bench, the models and the CI checks pass (`make ci` from a fresh clone with an empty HOME, about 13 minutes).
 
 Closed since run full-6: the gate-level throughput miss (queue depth 8 in d977452), setup at SS (threshold-voltage ECO on the routed database), the router's last marker (a clock net's non-default spacing to a supply pad, taken off by the ECO with the layer's own spacing met), and the port-register spread (the ECO no longer swaps clock buffers).
 
