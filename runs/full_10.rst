@@ -278,3 +278,44 @@ target's own checks): all pass. Reset X check, scan shift (16 chains, 151 to
 1,237 flops), utilization 54.2% at the floorplan, SLVT share 4.8% (7,005 of
 146,418 cells), port registers up to 22.1 ps from the mean clk arrival at SS
 (aim 30 ps); the views' model check passes against flat timing.
+
+Worst paths of the release run
+------------------------------
+
+Worst path of each check, mode and corner (``build/signoff_release/timing``,
+``setup.rpt`` and ``hold.rpt``):
+
+.. code-block:: text
+
+   func SS setup  +16.10 ps  gen_group[0].u_ret_station.out_request[60] -> gen_group[0].u_group.cross_waits[98]
+   func FF setup +212.60 ps  scan_in[7] -> u_fwd_egress.slot[312]
+   func SS hold   +47.20 ps  u_regs.u_core.statistic[202] -> gen_group[1].u_group.gen_bank[3].u_bank.evict_backends[29]
+   func FF hold   +15.40 ps  gen_group[0].u_group.gen_bank[1].u_bank.issue_bucket[3] -> gen_group[0].u_group.gen_bank[1].u_bank.u_sram.u_macro
+   shift SS setup +4.29 ns   apb_paddr[10] -> u_regs.u_apb.scratch[9] (pclk)
+   shift FF setup +4.63 ns   apb_paddr[10] -> u_regs.u_apb.scratch[7] (pclk)
+   shift SS hold  +47.20 ps  as func
+   shift FF hold  +15.40 ps  as func
+
+The worst setup path at SS, clock paths shortened to their branch points:
+
+.. code-block:: text
+
+   launch   clk (in) 0.0404, wire28641, wire28640 0.0981 (shared)
+            clkbuf_0_clk 0.1550 ... clkbuf_4_2__f_clk 0.4026, clock_gate_tap_223 0.4567,
+            u_ret_station.u_clock_gate.u_icg 0.5055, payload_clk leaves 0.5629, CLK 0.5642
+   data     QN 0.6445 ... 11 cells ... D 1.2776
+   capture  clk (in) 0.8688, wire28641, wire28640 0.9204 (shared)
+            delaybuf_160_clk to delaybuf_162_clk 1.0164, clkbuf_regs_0_clk 1.0390,
+            clk_regs tree to clkbuf_leaf_962_clk_regs 1.3266, CLK 1.3271
+            clock uncertainty -0.0250, clock reconvergence pessimism +0.0111,
+            library setup -0.0194, required 1.2937, slack +0.0161
+
+Launch and capture share only the port and its two wire buffers (98 ps at SS).
+From there the launch runs 466 ps through the main tree, a clock-gate tap and
+the station's gate, and the capture 396 ps through the separate ``clk_regs``
+tree behind three delay buffers. Under the 5% derates the 862 ps of unshared
+tree costs the path about 43 ps, of which the reconvergence credit gives back
+11 ps. The trees split at the root by design (the register tree and the gated
+branches are built apart), so shortening the unshared part means building
+both from one trunk and dropping the delay buffers that balance them. That is
+a change to the tree stage for a later run and is not made here.
