@@ -68,7 +68,8 @@
       "+test=apb_core_reset",
       "+test=aging",
       "+test=counter_stream",
-      "+test=stalls"
+      "+test=stalls",
+      "+test=register_timing"
     ],
     "timescale": "1ns/1ps"
   },

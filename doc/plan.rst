@@ -660,7 +660,7 @@ Clock domain crossings
   of the receiving clock before they are sampled.
 
 Local registers (ID, STATUS, SCRATCH and the AGE_PERIOD read) answer with no
-wait state. A core-side access takes 4 to 5 ``pclk`` wait states, up to 8
+wait state. A core-side access takes 4 to 5 ``pclk`` wait states, up to 10
 behind a configuration send and about 20 with two sends ahead, well within
 the 64 cycles that the interface allows.
 
@@ -692,8 +692,9 @@ Counted from the cycle in which the units leave reset:
 * The enable reaches both ingresses through equal two-stage pipes, and their
   ready outputs rise together.
 
-Ready therefore rises about 310 to 325 cycles after ``rst_n`` rises. No
-counter event is taken before the counter macros are cleared.
+Ready therefore rises 313 to 324 cycles after ``rst_n`` rises, depending on
+the ``pclk`` phase, and the testbench fails a start-up that takes more than
+325. No counter event is taken before the counter macros are cleared.
 
 After an APB reset alone, the synchronizers that carry CORE_READY and the armed
 flag reset low, so core-side accesses get PSLVERR for 2 to 3 ``pclk`` cycles
@@ -815,6 +816,12 @@ and register read against the model.
      - Bursts to one group and to one bank, writes that hold a bank while
        requests wait for its neighbours, random gaps
      - pass
+   * - ``+test=register_timing``
+     - Twelve core resets released at drifting ``pclk`` phases, each with its
+       clear word before ready and ready within 325 cycles, then 200
+       core-side accesses with no configuration send due, each with 4 or 5
+       wait states
+     - pass
 
 The runs cover R1 to R9, R11, L1 to L3 and A2 to A5 of the design review,
 and give the activity for R12.
@@ -830,31 +837,32 @@ The RTL carries these assertions, which every run checks:
 * The ingress checks buffer overflow and the credit, slot and group hash
   ranges, and the egress checks merge buffer overflow.
 
-The sign-off mutant check on the current RTL detects 28 of 30 mutants drawn
-from all logic (one set aside) and 16 of 20 drawn from control logic (bars 85%
-and 70%). The bench's port outputs were compared cycle by cycle with and
-without each of the six survivors over all ten runs, and none differs. We
-judge them unobservable at the ports, or observable only as timing that the
-interface specification leaves free, so no test written from it can kill
-them:
-
-* One mutant holds the request compare at 1 in the bank's scan-cancel term.
-  A held scanner update meets a cycle without a request compare only right
-  after the scanner's own compare, whose address is the held bucket, so the
-  term is unchanged. A k-induction proof of that invariant on the bank alone
-  (SymbiYosys, depth 8, macro output free) passed, and failed with the
-  invariant weakened. The proof setup is not part of the repository.
+The sign-off mutant check on the current RTL detects 30 of 30 mutants drawn
+from all logic (one proved equivalent, one set aside) and 18 of 20 drawn from
+control logic (bars 85% and 70%). Three earlier survivors only slowed the
+register handshake, and ``+test=register_timing`` now catches them by the
+start-up and access timing given under Clock domain crossings and Resets:
 
 * Two mutants keep the sweeping flag of ``rpt_init`` from falling. The core
-  then asks for its configuration every 512 cycles and receives the same
-  AGE_PERIOD, which costs a few APB wait states within the stated bound.
+  then asks for its configuration every 512 cycles, and a send that crosses
+  puts 9 or 10 wait states on the next core-side access.
 * One mutant inverts the configuration-request edge in the APB side of
   ``rpt_regs``. The configuration arrives one ``pclk`` cycle later, so ready
-  rises 12 core cycles later, within the stated start-up bound.
+  rises 324 to 336 cycles after ``rst_n``.
+
+We compared the port outputs of the eleven runs cycle by cycle with and
+without each of the two remaining survivors, and none differs. Neither can be
+seen at the ports:
+
 * One mutant removes the reset of a bank's issue register. The stale issue
   lasts one reset cycle and writes a bucket that the init sweep clears.
 * One mutant lets a counter pipeline pop with no valid slot. It reads word 0
-  with a zero change, writes nothing and sends no stream word.
+  with a zero change, writes nothing and sends no stream word. Its read data
+  reaches a later access only through forwarding, which then carries the
+  correct count.
+
+A mutant that holds the request compare at 1 in the bank's scan-cancel term
+is proved equivalent by the check itself.
 
 ``make model`` runs the Murphi models outside CI (rumur, C compiled with -O2
 -mcx16) and fails a model that runs past five minutes:

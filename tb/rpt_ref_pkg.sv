@@ -62,6 +62,12 @@ package rpt_ref_pkg;
   localparam longint RESET_WINDOW = 8;           // results may still leave after rst_n falls
   localparam longint RESULT_LIMIT = 1000;        // cycles from descriptor to result, any load
 
+  // REGISTER TIMING
+  localparam int START_UP_LIMIT = 325;           // cycles from rst_n rising to ready
+  localparam int ACCESS_WAITS_MIN = 4;           // core-side access with the handshake free
+  localparam int ACCESS_WAITS_MAX = 5;
+  localparam int ACCESS_ROUNDS = 200;
+
   typedef enum int {
     KIND_LOOKUP,
     KIND_OPEN,

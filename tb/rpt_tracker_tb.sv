@@ -102,6 +102,7 @@ module rpt_tracker_tb;
 
   // APB
   bit apb_waiting;
+  int apb_waits;                                 // wait states of the last transfer
   logic [31:0] scratch_copy;
   logic [31:0] age_period_copy;
 
@@ -652,6 +653,7 @@ module rpt_tracker_tb;
       end
     end
     apb_waiting = 1'b0;
+    apb_waits = waits;
     read_data = apb_prdata;
     slave_error = apb_pslverr;
     @(negedge pclk);
@@ -1388,6 +1390,71 @@ module rpt_tracker_tb;
     finish_run();
   endtask
 
+  // Start-up after core resets released at drifting pclk phases, then core-side accesses with no
+  // configuration send due
+  task automatic test_register_timing();
+    logic [31:0] data;
+    bit slave_error;
+    int waited;
+    int clear_waited;
+    int earliest;
+    int latest;
+    int fewest;
+    int most;
+    int index;
+    watchdog_cycles = 30000;
+    program_age_period(0);
+    earliest = START_UP_LIMIT;
+    latest = 0;
+
+    // START-UP SCHEDULE
+    for (int round = 0; round < 12; round++) begin
+      wait_cycles(20 + $urandom % 40);
+      core_reset(6 + $urandom % 4);
+      waited = 0;
+      clear_waited = -1;
+      while (!(fwd_in_ready && ret_in_ready) && waited <= START_UP_LIMIT) begin
+        @(negedge clk);
+        waited++;
+        if (cnt_valid && cnt_data[STREAM_CLEAR_BIT])
+          clear_waited = waited;
+      end
+      if (waited > START_UP_LIMIT)
+        fail($sformatf("ready not up %0d cycles after rst_n rose", START_UP_LIMIT));
+      else if (clear_waited < 0 || clear_waited >= waited)
+        fail($sformatf("no clear word before ready rose %0d cycles after rst_n", waited));
+      earliest = waited < earliest ? waited : earliest;
+      latest = waited > latest ? waited : latest;
+    end
+    wait_core_ready();
+    $display("start-up: ready %0d to %0d cycles after rst_n rose, over 12 core resets", earliest, latest);
+
+    // ACCESS TIMING
+    // Once the start-up send has been delivered, nothing else uses the handshake, so every core-side
+    // access must take the bare round trip.
+    wait_cycles(600);
+    fewest = 64;
+    most = 0;
+    for (int access = 0; access < ACCESS_ROUNDS; access++) begin
+      if (access % 8 == 7) begin
+        program_age_period(AGE_PERIOD_DEFAULT);
+      end
+      else begin
+        index = $urandom % STATISTICS;
+        apb_read(ADDRESS_FWD_LOOKUPS + 12'(4 * index), data, slave_error);
+        if (slave_error || data != model.statistic[index])
+          fail($sformatf("statistic at %03h reads %0d PSLVERR %0d, model %0d",
+                         ADDRESS_FWD_LOOKUPS + 12'(4 * index), data, slave_error, model.statistic[index]));
+      end
+      fewest = apb_waits < fewest ? apb_waits : fewest;
+      most = apb_waits > most ? apb_waits : most;
+      if (apb_waits < ACCESS_WAITS_MIN || apb_waits > ACCESS_WAITS_MAX)
+        fail($sformatf("core-side access %0d took %0d wait states with no configuration send due", access, apb_waits));
+    end
+    $display("access timing: %0d core-side accesses, %0d to %0d wait states", ACCESS_ROUNDS, fewest, most);
+    finish_run();
+  endtask
+
   // One open or close every cycle with the scanner at a short period
   task automatic test_aging();
     watchdog_cycles = 40000;
@@ -1645,6 +1712,7 @@ module rpt_tracker_tb;
       "aging": test_aging();
       "counter_stream": test_counter_stream();
       "stalls": test_stalls();
+      "register_timing": test_register_timing();
       default: begin
         fail({"unknown test ", test_name});
         finish_bench();
