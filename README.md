@@ -15,7 +15,7 @@ Closed since run full-6: the gate-level throughput miss (queue depth 8 in d97745
 Open:
 
 - A whole `make signoff` takes about 6 h on 8 cores (5 h 34 min to the views in run full-10, then about 30 minutes of sign-off), against an aim of 5 h. Detailed route alone took 3 h 0 min at a peak of 43.7 GB, against an aim of 32 GB. Its iterations 0 to 2 rip up every net and take 1 h 50 min, mostly for end-of-line keep-out and recheck markers on M2.
-- Two mutants of control logic survive the bench (sign-off's mutants check passes at 100% killed, 90% for control). Neither changes a port output: one removes the reset of a bank's issue register, whose stale value writes a bucket that the init sweep clears, and one lets a counter pipeline pop with no valid slot, which reads word 0 and writes nothing (the plan, section Verification).
+- Two mutants of control logic survive the bench. Since release 1.0 the bench has a start-up and register-timing run (fc234bc), and sign-off's mutants check on it (`--only design,bench,coverage,mutants`) catches 30 of 30 drawn mutants and 18 of 20 in control logic (release 1.0: 96.7% and 80.0%). Neither changes a port output: one removes the reset of a bank's issue register, whose stale value writes a bucket that the init sweep clears, and one lets a counter pipeline pop with no valid slot, which reads word 0 and writes nothing (the plan, section Verification).
 - The figures of the SRAM macros rest on the kit's typical-only abstract models, so every timing and power figure that involves them is an estimate.
 
 The RTL froze at a8cd514 (the plan, section RTL freeze). Two changes followed, each with its reason: 9d79aa5 removes the bank's unused forwarding input for a scanner compare (review finding A8), and d977452 sets the ingress queue depth to 8 after the gate-level runs showed blocked launches at depth 6. Outline: die 526.77 x 132.84 um (69,976 um2), core 524.61 x 130.68 um.
