@@ -79,7 +79,7 @@ The project needs these tools on the machine; `.ci/run` stops if one is missing:
 | `make synth floorplan place cts grt route final` | Flow stages; each database is kept under `build/flow/results` |
 | `make signoff` | Every result from the RTL to the routed GDS, the timing ECO (`make eco`), the views, then `signoff run` with `--record` and the project's own checks on the ECO's database; in run full-10 1 h 54 min to global route on 8 threads, 3 h 0 min of detailed route on 14 threads (peak 43.7 GB), 12 minutes for the final stage, 17 minutes for the ECO and its GDS, 6 minutes for the views and 31 minutes for the sign-off run |
 | `make route-steps` | A trial of the detailed router's schedule from the global-route database (`flow/route_steps.tcl`, `ROUTE_SCHEDULE=repair` or `skip2`), into `build/flow/route_steps`; the route stage does not use it |
-| `make eco` | The timing ECO on the routed database (also run by `make signoff`): cells of setup paths under the margin move to their SLVT twins of the same layout, no wire changes; a router marker that misses only the clock tree's non-default spacing to a supply shape, with the layer's own spacing met, has that net's rule taken off (`flow/eco_route_rules.tcl`); written as the flow variant `eco`, which sign-off and the views read. `ECO_MODE=route` (buffers, sizing, rerouting) is a manual option whose detailed route reruns the whole design |
+| `make eco` | The timing ECO on the routed database (also run by `make signoff`): data-path cells of setup paths under the margin move to their SLVT twins of the same layout, no wire changes, and the clock network is left as routed; port registers later than 37 ps after the mean clk arrival would get their leaf clock buffers in SLVT (`flow/eco_port_clock.tcl`, none in run full-10); a router marker that misses only the clock tree's non-default spacing to a supply shape, with the layer's own spacing met, has that net's rule taken off (`flow/eco_route_rules.tcl`); written as the flow variant `eco`, which sign-off and the views read. `ECO_MODE=route` (buffers, sizing, rerouting) is a manual option whose detailed route reruns the whole design |
 | `make checks` | The project's own checks (reset X check, scan shift, utilization, SLVT share, clock skew); `make checks-test` runs every check on its failing case |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the committed files.
