@@ -319,3 +319,12 @@ tree costs the path about 43 ps, of which the reconvergence credit gives back
 branches are built apart), so shortening the unshared part means building
 both from one trunk and dropping the delay buffers that balance them. That is
 a change to the tree stage for a later run and is not made here.
+
+Sign-off on the bench of fc234bc
+--------------------------------
+
+After release 1.0 the bench gained ``+test=register_timing``. ``signoff run
+signoff/rpt_tracker.toml -j 12 --record`` on the same database at 58925fc
+(30 min) gives SIGNOFF PASS with 29 checks (bench 15 of 15 items), and its
+recorded figures equal the release run's, so ``runs/signoff.csv`` is
+unchanged. Mutants: survivors 106 and 109 remain, 18, 90 and 97 are caught.
