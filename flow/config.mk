@@ -101,6 +101,16 @@ export SLEW_MARGIN = 10
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_setup.tcl
+# Layer adjustments of the global router (flow/grt_setup.tcl). Up to run full-10 they were 0.5 on M2, 0.3 on
+# M3 and 0.15 above. The detailed router's iteration 0 then left 47,429 violations, 23,388 of them on M2
+# (12,909 end-of-line keep-out) and 9,066 on M3, while the global router had M2 and M3 at 41% use with no
+# overflow: it counted more room on them than the detailed router finds beside the cells' pins. The
+# congestion map of run full-10 is hottest in the logic band under the SRAM banks. make grt-trial on the
+# clock-tree database of run full-10 (no resistance-aware pass): 0.5/0.3/0.15 gave 326,454 M2 and 556,001
+# M3 track demand, 1,355,181 vias and 1,305,398 um; 0.65/0.5/0.15 gave 233,206 and 458,854, 1,466,741 vias
+# and 1,318,707 um; the pairs below gave 197,758 and 410,385 (39% and 26% less), 1,531,510 vias (13% more)
+# and 1,327,539 um (1.7% more), M4 at 41% and M5 to M7 at 26% at most, all without overflow.
+export GRT_LAYER_ADJUSTMENTS = M2 0.7 M3 0.55 M4 0.25 M5-M7 0.15
 # The worst tenth of the nets by slack are routed resistance-aware, which moves the long hops of the bus
 # plan onto M6 and M7. The router has no layer range for single nets.
 export ENABLE_RESISTANCE_AWARE = 1

@@ -17,7 +17,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLO
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ARGS)
 
-.PHONY: synth floorplan place cts grt route route-steps final flow-ci flow-ci-place flow-image check-floorplan check-floorplan-test
+.PHONY: synth floorplan place cts grt grt-trial route route-steps final flow-ci flow-ci-place flow-image check-floorplan check-floorplan-test
 
 # STAGES
 # Each stage keeps its database under $(FLOW_RESULTS): 3_place, 4_cts, 5_1_grt, 5_route, 6_final.
@@ -62,6 +62,21 @@ route-steps:
 	mkdir -p $(ROUTE_STEPS_DIR)
 	ROUTE_SOURCE_DB=$(FLOW_RESULTS)/5_1_grt.odb ROUTE_STEPS_DIR=$(ROUTE_STEPS_DIR) ROUTE_SCHEDULE=$(ROUTE_SCHEDULE) \
 	  ROUTE_THREADS=$(ROUTE_STEPS_THREADS) openroad -exit -no_splash flow/route_steps.tcl > $(ROUTE_STEPS_DIR)/route_steps.log 2>&1
+
+# Trial of global-route layer adjustments on the clock-tree database (flow/grt_trial.tcl), into its own
+# folder: make grt-trial GRT_TRIAL_NAME=a GRT_TRIAL_ADJUSTMENTS="M2 0.7 M3 0.55 M4 0.25 M5-M7 0.15"
+GRT_TRIAL_NAME ?= config
+GRT_TRIAL_ADJUSTMENTS ?= $(shell sed -n 's/^export GRT_LAYER_ADJUSTMENTS = //p' flow/config.mk)
+GRT_TRIAL_THREADS ?= 4
+GRT_TRIAL_DIR = $(FLOW_WORK)/grt_trial/$(GRT_TRIAL_NAME)
+
+grt-trial:
+	test -f $(FLOW_RESULTS)/4_cts.odb
+	test -n "$(GRT_TRIAL_ADJUSTMENTS)"
+	mkdir -p $(GRT_TRIAL_DIR)
+	GRT_TRIAL_DB=$(FLOW_RESULTS)/4_cts.odb GRT_TRIAL_DIR=$(GRT_TRIAL_DIR) GRT_TRIAL_THREADS=$(GRT_TRIAL_THREADS) \
+	  GRT_TRIAL_ADJUSTMENTS="$(GRT_TRIAL_ADJUSTMENTS)" MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
+	  openroad -exit -no_splash flow/grt_trial.tcl > $(GRT_TRIAL_DIR)/grt_trial.log 2>&1
 
 # Any ORFS target, to restart from one step: make flow-do-3_3_place_gp, make flow-clean_place
 flow-%:
