@@ -101,16 +101,15 @@ export SLEW_MARGIN = 10
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_setup.tcl
-# Layer adjustments of the global router (flow/grt_setup.tcl). Up to run full-10 they were 0.5 on M2, 0.3 on
-# M3 and 0.15 above. The detailed router's iteration 0 then left 47,429 violations, 23,388 of them on M2
-# (12,909 end-of-line keep-out) and 9,066 on M3, while the global router had M2 and M3 at 41% use with no
-# overflow: it counted more room on them than the detailed router finds beside the cells' pins. The
-# congestion map of run full-10 is hottest in the logic band under the SRAM banks. make grt-trial on the
-# clock-tree database of run full-10 (no resistance-aware pass): 0.5/0.3/0.15 gave 326,454 M2 and 556,001
-# M3 track demand, 1,355,181 vias and 1,305,398 um; 0.65/0.5/0.15 gave 233,206 and 458,854, 1,466,741 vias
-# and 1,318,707 um; the pairs below gave 197,758 and 410,385 (39% and 26% less), 1,531,510 vias (13% more)
-# and 1,327,539 um (1.7% more), M4 at 41% and M5 to M7 at 26% at most, all without overflow.
-export GRT_LAYER_ADJUSTMENTS = M2 0.7 M3 0.55 M4 0.25 M5-M7 0.15
+# Layer adjustments of the global router (flow/grt_setup.tcl). With these, run full-10's detailed router left
+# 47,429 violations after iteration 0, 24,267 of them on M2 (12,909 end-of-line keep-out) and 11,943 on M3,
+# while the global router had M2 and M3 at 41% use with no overflow. Run full-11 tried 0.7 on M2, 0.55 on
+# M3, 0.25 on M4 and 0.15 above (make grt-trial: 39% less M2 and 26% less M3 track demand, 13% more vias,
+# 1.7% more wire, no overflow): iteration 0 left 40,396 violations and iteration 1 6,842 (full-10: 9,900),
+# but each took as long as before (32.9 and 45.5 minutes against 31.1 and 43.7) at the same peak memory, so
+# the route stage gains little from it alone. The flow keeps the settings of run full-10 until a run with
+# the schedule that the trial aims at (runs/full_11.rst) has been through sign-off.
+export GRT_LAYER_ADJUSTMENTS = M2 0.5 M3 0.3 M4-M7 0.15
 # The worst tenth of the nets by slack are routed resistance-aware, which moves the long hops of the bus
 # plan onto M6 and M7. The router has no layer range for single nets.
 export ENABLE_RESISTANCE_AWARE = 1
@@ -128,8 +127,10 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_report.tcl
 # full-7 and full-8) swept the whole design again, 300 violations after its iteration 0 and over an hour,
 # and is gone. What is left after iteration 16 stays in the database, and sign-off's DRC judges it.
 # The router runs on 14 of the machine's 15 cores (flow/route_setup.tcl). At 8 threads its memory grew from
-# about 18 GB at the start of iteration 0 to 44.5 GB (full-6) and 46.8 GB (full-7) and was not given back,
-# the pattern of the C library's per-thread heaps; flow.mk gives the route step the jemalloc allocator.
+# about 18 GB at the start of iteration 0 to 44.5 GB (full-6) and 46.8 GB (full-7) and was not given back;
+# flow.mk gives the route step the jemalloc allocator, which gives it back between the router's batches of
+# workers. The peak (41.8 to 42.6 GB in runs full-8 to full-11) is set by the router's batch of up to 1024
+# workers held at once, not by the thread count (runs/full_11.rst).
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_setup.tcl
 export ROUTE_THREADS = 14
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2

@@ -14,6 +14,12 @@
 #   repair  iteration 0, then only repair iterations: offsets 0 to -6 at the router's shape cost,
 #           then offsets 0 to -6 at twice that cost
 #   skip2   iteration 0 and 1 as the router's, then the repair iterations of 'repair'
+#   small0  iteration 0 alone, with workers of 5 gcells in place of 7
+#   large0  iteration 0 alone, with workers of 10 gcells
+# The router routes the workers of one quarter of its checkerboard in batches of up to 1024 and frees them
+# only at each batch's end, so its peak memory follows the workers of a batch, not the thread count. At 7
+# gcells of 0.57 um a quarter holds about 1,120 workers; at 5 about 2,170 (batches of 1024 smaller
+# workers); at 10 about 560 (one batch of fewer, larger workers).
 
 set source_db $::env(ROUTE_SOURCE_DB)
 set out_dir $::env(ROUTE_STEPS_DIR)
@@ -35,6 +41,12 @@ switch -- $schedule_name {
   }
   skip2 {
     set schedule [concat [list $first $second] $repair]
+  }
+  small0 {
+    set schedule [list [lreplace $first 0 0 5]]
+  }
+  large0 {
+    set schedule [list [lreplace $first 0 0 10]]
   }
   default {
     error "Route steps: unknown schedule $schedule_name"
