@@ -16,6 +16,9 @@
 #   skip2   iteration 0 and 1 as the router's, then the repair iterations of 'repair'
 #   small0  iteration 0 alone, with workers of 5 gcells in place of 7
 #   large0  iteration 0 alone, with workers of 10 gcells
+#   large   iterations 0 and 1 as the router's but with workers of 10 gcells (iteration 1 offset by half a
+#           worker, -5), then the repair iterations of 'repair'. Iteration 2, which ripped up every net again
+#           for 11% fewer violations in 35 minutes (run full-10), is left out.
 # The router routes the workers of one quarter of its checkerboard in batches of up to 1024 and frees them
 # only at each batch's end, so its peak memory follows the workers of a batch, not the thread count. At 7
 # gcells of 0.57 um a quarter holds about 1,120 workers; at 5 about 2,170 (batches of 1024 smaller
@@ -47,6 +50,9 @@ switch -- $schedule_name {
   }
   large0 {
     set schedule [list [lreplace $first 0 0 10]]
+  }
+  large {
+    set schedule [concat [list [lreplace $first 0 0 10] [lreplace $second 0 1 10 -5]] $repair]
   }
   default {
     error "Route steps: unknown schedule $schedule_name"
