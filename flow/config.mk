@@ -132,6 +132,10 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_report.tcl
 # workers. The peak (41.8 to 42.6 GB in runs full-8 to full-11) is set by the router's batch of up to 1024
 # workers held at once, not by the thread count (runs/full_11.rst).
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_setup.tcl
+# A schedule of flow/route_schedule.tcl in place of the router's built-in one (flow/route_setup.tcl); empty
+# keeps the built-in schedule. 'large' (workers of 10 gcells in the rip-up iterations) is the candidate of
+# run full-11's trials and has not yet been through a whole route stage.
+export ROUTE_STAGE_SCHEDULE ?=
 export ROUTE_THREADS = 14
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 export DETAILED_ROUTE_END_ITERATION = 16

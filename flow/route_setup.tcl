@@ -3,3 +3,19 @@
 # at 8 threads it took about four hours of a full run (runs full-6 and full-7), while the stages before it
 # took under two. The count is fixed in the configuration, since the router's result depends on it.
 set_thread_count $::env(ROUTE_THREADS)
+
+# DETAILED ROUTE BY STEPS
+# With ROUTE_STAGE_SCHEDULE set to a schedule of flow/route_schedule.tcl, each call of detailed_route in
+# the stage (the route and each antenna repair round) runs that schedule in place of the router's built-in
+# one. Empty (the default) keeps the built-in schedule. Not yet run through a whole route stage.
+if {[info exists ::env(ROUTE_STAGE_SCHEDULE)] && $::env(ROUTE_STAGE_SCHEDULE) ne ""} {
+  source [file join [file dirname [info script]] route_schedule.tcl]
+  route_schedule $::env(ROUTE_STAGE_SCHEDULE)
+  if {[info commands ::detailed_route_builtin] eq ""} {
+    rename ::detailed_route ::detailed_route_builtin
+  }
+  # The name is written into the procedure, since the stage clears variables of other stages after this hook.
+  proc ::detailed_route {args} [format {
+    ::route_by_schedule ::detailed_route_builtin %s {*}$args
+  } [list $::env(ROUTE_STAGE_SCHEDULE)]]
+}
