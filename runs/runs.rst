@@ -158,3 +158,13 @@ the fast corner with 8 ps. Areas are standard cells plus macros.
      - router 1 marker (a clock net's non-default spacing, taken off by the ECO); sign-off routing and DRC pass
      - 42,205 (sign-off: cells 19,172, macros 23,033)
      - `full_10.rst`
+   * - full-11
+     - d977452
+     - global route with layer adjustments 0.7/0.55/0.25/0.15, detailed route stopped in iteration 2; worker-size trials of iteration 0
+     - +10.88 (global route)
+     - 0 (global route)
+     - not read
+     - 0
+     - 40,396 after iteration 0, 6,842 after iteration 1 (full-10: 47,429 and 9,900)
+     - not read
+     - `full_11.rst`
