@@ -14,7 +14,7 @@ Closed since run full-6: the gate-level throughput miss (queue depth 8 in d97745
 
 Open:
 
-- A whole `make signoff` takes about 6 h on 8 cores (5 h 34 min to the views in run full-10, then about 30 minutes of sign-off), against an aim of 5 h. Detailed route alone took 3 h 0 min at a peak of 43.7 GB, against an aim of 32 GB. Its iterations 0 to 2 rip up every net and take 1 h 50 min, mostly for end-of-line keep-out and recheck markers on M2. Three measured attempts have missed both aims: the thinner grid (run full-6, 47 minutes off the route stage), 14 threads with jemalloc (run full-8) and global-route layer adjustments (run full-11: a third fewer violations after iteration 1, no time gained, so the flow keeps full-10's). The router's peak is set by its batch of up to 1024 workers, not by the thread count; in run full-11's trial of iteration 0 with workers of 10 gcells in place of 7, it peaked at 31.0 GB, took 22% less time and left 11% fewer violations. A trial route by steps with such workers in iterations 0 and 1 (`make route-steps ROUTE_SCHEDULE=large`) stayed at 31.6 GB and took 61 minutes for them against 78, with as many violations left (6,723); it was stopped in its repair iterations, and the route stage can run it (`ROUTE_STAGE_SCHEDULE = large`), not yet tried. The route stage still runs the router's built-in schedule (`runs/full_11.rst`).
+- A whole `make signoff` takes about 6 h on 8 cores (5 h 34 min to the views in run full-10, then about 30 minutes of sign-off), against an aim of 5 h. Detailed route alone took 3 h 0 min at a peak of 43.7 GB, against an aim of 32 GB. Its iterations 0 to 2 rip up every net and take 1 h 50 min, mostly for end-of-line keep-out and recheck markers on M2. Three measured attempts have missed both aims: the thinner grid (run full-6, 47 minutes off the route stage), 14 threads with jemalloc (run full-8) and global-route layer adjustments (run full-11: a third fewer violations after iteration 1, no time gained, so the flow keeps full-10's). The router's peak is set by its batch of up to 1024 workers, not by the thread count; in run full-11's trial of iteration 0 with workers of 10 gcells in place of 7, it peaked at 31.0 GB, took 22% less time and left 11% fewer violations. A trial route by steps with such workers in iterations 0 and 1 (`make route-steps ROUTE_SCHEDULE=large`) stayed at 31.6 GB and took 61 minutes for them against 78, with as many violations left (6,723); it was stopped after its first repair iteration, at 353 violations 92 minutes in (run full-10: 551 after 2 h 17 min). The route stage can run that schedule (`ROUTE_STAGE_SCHEDULE = large`), not yet tried. The route stage still runs the router's built-in schedule (`runs/full_11.rst`).
 - Two mutants of control logic survive the bench. Since release 1.0 the bench has a start-up and register-timing run (fc234bc), and sign-off's mutants check on it (`--only design,bench,coverage,mutants`) catches 30 of 30 drawn mutants and 18 of 20 in control logic (release 1.0: 96.7% and 80.0%). Neither changes a port output: one removes the reset of a bank's issue register, whose stale value writes a bucket that the init sweep clears, and one lets a counter pipeline pop with no valid slot, which reads word 0 and writes nothing (the plan, section Verification).
 - The figures of the SRAM macros rest on the kit's typical-only abstract models, so every timing and power figure that involves them is an estimate.
 
