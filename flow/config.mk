@@ -101,15 +101,15 @@ export SLEW_MARGIN = 10
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_setup.tcl
-# Layer adjustments of the global router (flow/grt_setup.tcl). With these, run full-10's detailed router left
-# 47,429 violations after iteration 0, 24,267 of them on M2 (12,909 end-of-line keep-out) and 11,943 on M3,
-# while the global router had M2 and M3 at 41% use with no overflow. Run full-11 tried 0.7 on M2, 0.55 on
-# M3, 0.25 on M4 and 0.15 above (make grt-trial: 39% less M2 and 26% less M3 track demand, 13% more vias,
-# 1.7% more wire, no overflow): iteration 0 left 40,396 violations and iteration 1 6,842 (full-10: 9,900),
-# but each took as long as before (32.9 and 45.5 minutes against 31.1 and 43.7) at the same peak memory, so
-# the route stage gains little from it alone. The flow keeps the settings of run full-10 until a run with
-# the schedule that the trial aims at (runs/full_11.rst) has been through sign-off.
-export GRT_LAYER_ADJUSTMENTS = M2 0.5 M3 0.3 M4-M7 0.15
+# Layer adjustments of the global router (flow/grt_setup.tcl). With 0.5 on M2, 0.3 on M3 and 0.15 above,
+# run full-10's detailed router left 47,429 violations after iteration 0, 24,267 of them on M2 (12,909
+# end-of-line keep-out) and 11,943 on M3, while the global router had M2 and M3 at 41% use with no
+# overflow. Run full-11 tried 0.7 on M2, 0.55 on M3, 0.25 on M4 and 0.15 above (make grt-trial: 39% less
+# M2 and 26% less M3 track demand, 13% more vias, 1.7% more wire, no overflow): iteration 0 left 40,396
+# violations and iteration 1 6,842 (full-10: 9,900) at the same time per iteration. With the route
+# schedule 'large' below, the route-steps trial on that database reached 353 violations 92 minutes in
+# (full-10: 551 after 2 h 17 min). Run full-12 takes both together through sign-off.
+export GRT_LAYER_ADJUSTMENTS = M2 0.7 M3 0.55 M4 0.25 M5-M7 0.15
 # The worst tenth of the nets by slack are routed resistance-aware, which moves the long hops of the bus
 # plan onto M6 and M7. The router has no layer range for single nets.
 export ENABLE_RESISTANCE_AWARE = 1
@@ -133,9 +133,10 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_report.tcl
 # workers held at once, not by the thread count (runs/full_11.rst).
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_setup.tcl
 # A schedule of flow/route_schedule.tcl in place of the router's built-in one (flow/route_setup.tcl); empty
-# keeps the built-in schedule. 'large' (workers of 10 gcells in the rip-up iterations) is the candidate of
-# run full-11's trials and has not yet been through a whole route stage.
-export ROUTE_STAGE_SCHEDULE ?=
+# keeps the built-in schedule. 'large' (workers of 10 gcells in the rip-up iterations 0 and 1, no rip-up
+# iteration 2, then repair iterations at 7 gcells) kept the router at 31.6 GB in run full-11's trial,
+# against 42.6 GB for the built-in schedule. Run full-12 is its first whole route stage.
+export ROUTE_STAGE_SCHEDULE ?= large
 export ROUTE_THREADS = 14
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 export DETAILED_ROUTE_END_ITERATION = 16
