@@ -108,7 +108,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_setup.tcl
 # M2 and 26% less M3 track demand, 13% more vias, 1.7% more wire, no overflow): iteration 0 left 40,396
 # violations and iteration 1 6,842 (full-10: 9,900) at the same time per iteration. With the route
 # schedule 'large' below, the route-steps trial on that database reached 353 violations 92 minutes in
-# (full-10: 551 after 2 h 17 min). Run full-12 takes both together through sign-off.
+# (full-10: 551 after 2 h 17 min). Run full-12 took both together through sign-off (runs/full_12.rst).
 export GRT_LAYER_ADJUSTMENTS = M2 0.7 M3 0.55 M4 0.25 M5-M7 0.15
 # The worst tenth of the nets by slack are routed resistance-aware, which moves the long hops of the bus
 # plan onto M6 and M7. The router has no layer range for single nets.
@@ -134,8 +134,9 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_report.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_setup.tcl
 # A schedule of flow/route_schedule.tcl in place of the router's built-in one (flow/route_setup.tcl); empty
 # keeps the built-in schedule. 'large' (workers of 10 gcells in the rip-up iterations 0 and 1, no rip-up
-# iteration 2, then repair iterations at 7 gcells) kept the router at 31.6 GB in run full-11's trial,
-# against 42.6 GB for the built-in schedule. Run full-12 is its first whole route stage.
+# iteration 2, then repair iterations at 7 gcells) took run full-12's route stage to 0 violations in
+# 2 h 4 min at a peak of 33.4 GB (router 32.6 GB), against 3 h 0 min and 43.7 GB for the built-in
+# schedule in run full-10.
 export ROUTE_STAGE_SCHEDULE ?= large
 export ROUTE_THREADS = 14
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2

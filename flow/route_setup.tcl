@@ -7,7 +7,8 @@ set_thread_count $::env(ROUTE_THREADS)
 # DETAILED ROUTE BY STEPS
 # With ROUTE_STAGE_SCHEDULE set to a schedule of flow/route_schedule.tcl, each call of detailed_route in
 # the stage (the route and each antenna repair round) runs that schedule in place of the router's built-in
-# one. Empty (the default) keeps the built-in schedule. Not yet run through a whole route stage.
+# one. Empty keeps the built-in schedule. Run full-12 ran 'large' through the stage: 0 violations after
+# 123 minutes, at a router peak of 32.6 GB (built-in schedule, run full-10: 1 left after 2 h 54 min, 42.6 GB).
 if {[info exists ::env(ROUTE_STAGE_SCHEDULE)] && $::env(ROUTE_STAGE_SCHEDULE) ne ""} {
   source [file join [file dirname [info script]] route_schedule.tcl]
   route_schedule $::env(ROUTE_STAGE_SCHEDULE)

@@ -168,3 +168,13 @@ the fast corner with 8 ps. Areas are standard cells plus macros.
      - 40,396 after iteration 0, 6,842 after iteration 1 (full-10: 47,429 and 9,900)
      - not read
      - `full_11.rst`
+   * - full-12
+     - d977452
+     - from run full-11's global route: route stage with the schedule 'large' (2 h 4 min, 33.4 GB, 0 router markers), final, ECO, views, sign-off: 28 passed, rebuilt failed on the old committed views and passed after they were updated
+     - +15.52 (sign-off)
+     - 0
+     - +13.36 at FF (sign-off)
+     - 0 (run full-11's global route)
+     - router 0 markers; sign-off routing and DRC pass
+     - 42,209 (sign-off: cells 19,175, macros 23,033)
+     - `full_12.rst`
