@@ -18,7 +18,7 @@ because the macro obstructions stop at M4, and on M4 in the south band, with
 M5 and M7 for the vertical hops. The stages are the register stages between the launching unit and the
 unit that uses the bus, as written in the RTL.
 
-.. list-table:: Buses, run full-10 (``make bus-slack`` on the ECO's final database, SS)
+.. list-table:: Buses, run full-12 (``make bus-slack`` on the ECO's final database, SS)
    :header-rows: 1
    :widths: 24 9 9 12 12 8 26
 
@@ -28,105 +28,105 @@ unit that uses the bus, as written in the RTL.
      - Longest span (um)
      - Stages on the way
      - Layers as routed
-     - Routed slack at SS (full-10)
+     - Routed slack at SS (full-12)
    * - Forward request (valid and request)
      - 69
      - 4
      - 400
      - 1
-     - M6 66%, M7 12%, M4 11%
-     - +19.5 ps (group, copy 3); station +63.7 ps
+     - M6 68%, M7 13%
+     - +15.7 ps (group, copy 3); station +50.8 ps
    * - Return request (valid and request)
      - 69
      - 4
      - 390
      - 1
-     - M6 68%, M7 15%
-     - +16.1 ps (group, copy 0); station +113.5 ps
+     - M6 67%, M7 17%
+     - +18.3 ps (group, copy 2); station +113.6 ps
    * - Forward watermark
      - 10
      - 4
      - 400
      - 1
-     - M6 65%, M7 21%
-     - +91.6 ps (group, copy 2); station +205.9 ps
+     - M6 66%, M7 21%
+     - +80.0 ps (group, copy 2); station +205.2 ps
    * - Return watermark
      - 10
      - 4
      - 390
      - 1
-     - M6 67%, M7 17%
-     - +88.7 ps (group, copy 3); station +220.7 ps
+     - M6 67%, M7 18%
+     - +90.6 ps (group, copy 3); station +258.2 ps
    * - Forward result hop
      - 31
      - 4
      - 425
      - 0
-     - M6 48%, M4 30%, M7 10%
-     - +21.4 ps (egress, copy 3)
+     - M6 55%, M4 22%, M7 14%
+     - +21.7 ps (egress, copy 2)
    * - Return result hop
      - 31
      - 4
      - 415
      - 0
-     - M6 61%, M4 16%, M7 14%
-     - +16.6 ps (egress, copy 0)
+     - M6 50%, M4 24%
+     - +15.7 ps (egress, copy 1)
    * - Forward credits
      - 1
      - 4
      - 400
      - 1
-     - M6 55%, M4 25%, M7 11%
-     - +139.8 ps (ingress, copy 3); stage +570.4 ps
+     - M6 54%, M4 23%, M7 11%
+     - +92.0 ps (ingress, copy 3); stage +563.8 ps
    * - Return credits
      - 1
      - 4
      - 390
      - 1
-     - M6 44%, M4 31%, M7 13%
-     - +189.5 ps (ingress, copy 0); stage +548.0 ps
+     - M6 62%, M4 17%, M7 13%
+     - +234.2 ps (ingress, copy 0); stage +565.6 ps
    * - Counter events (valid and event)
      - 13
      - 4
      - 400
      - 1
-     - M6 63%, M7 16%
-     - +305.3 ps (counters, copy 1); stage +337.4 ps
+     - M6 64%, M7 16%
+     - +308.5 ps (counters, copy 1); stage +332.1 ps
    * - Counter event credits
      - 1
      - 4
      - 400
      - 1
-     - M6 70%, M7 18%
-     - +483.6 ps (group, copy 3); stage +616.8 ps
+     - M6 71%, M7 18%
+     - +492.4 ps (group, copy 3); stage +618.8 ps
    * - Configuration (AGE_PERIOD)
      - 32
      - 4
      - 400
      - 2
-     - M6 65%, M7 16%
-     - +25.4 ps (group, copy 1); stage1 +314.8 ps, stage2 +489.0 ps
+     - M6 64%, M7 16%
+     - +34.9 ps (group, copy 0); stage1 +317.4 ps, stage2 +493.7 ps
    * - Return statistics to ``rpt_regs``
      - 3
      - 1
      - 470
      - 2
-     - M6 63%, M7 20%
-     - +26.5 ps (regs, copy 0); stage1 +316.6 ps, stage2 +479.0 ps
+     - M6 64%, M7 20%
+     - +60.9 ps (regs, copy 0); stage1 +335.3 ps, stage2 +468.6 ps
    * - Core reset
      - 1
      - 11
      - 470
      - 2
-     - M6 51%, M3 14%, M7 13%
-     - +125.3 ps (unit, copy counters); stage1 +282.4 ps, stage2 +594.7 ps
+     - M6 52%, M7 14%, M3 12%, M4 11%
+     - +148.6 ps (unit, copy counters); group +212.9 ps, stage1 +253.6 ps, stage2 +595.5 ps
    * - Core enable
      - 1
      - 2
      - 470
      - 2
-     - M6 52%, M4 24%, M7 15%
-     - +303.3 ps (stage1, copy ret); ingress +592.2 ps, stage2 +597.1 ps
+     - M6 59%, M4 20%, M7 15%
+     - +329.7 ps (stage1, copy ret); stage2 +573.8 ps, ingress +590.7 ps
 
 * Each group gets its own copy of the request and watermark buses, each with
   one station, so a watermark passes exactly as many registers as the
@@ -151,11 +151,11 @@ the strip M6 again carries 440 (two copies of each direction) and M4 about
 The flow routes the worst tenth of the nets by slack resistance-aware, which
 takes the long hops up to M6 and M7, but it gives no single net a layer range.
 The layer column is therefore read back from the final database of run
-full-10 after its timing ECO: the share of each layer (10% and up) in the
+full-12 after its timing ECO: the share of each layer (10% and up) in the
 routed length of the worst path of each bus, as ``make bus-slack`` prints it.
 The slack column comes from the same database, at SS with its extracted wires.
-Every segment meets timing. The smallest margins are those of the return
-request's group segment (+16.1 ps) and the return result hop (+16.6 ps).
+Every segment meets timing. The smallest margins are those of the forward
+request's group segment and the return result hop (+15.7 ps each).
 
 Segments
 --------
@@ -298,15 +298,18 @@ segment of each bus over its copies. The check fails when a segment has no
 launch registers, no capture registers or no timed path, because such a row
 has no figure.
 
-The figures are from the final database of run full-10 (RTL d977452) after
-its timing ECO at flow e362208, ``make bus-slack`` with wires extracted from
+The figures are from the final database of run full-12 (RTL d977452, flow
+661c243) after its timing ECO, ``make bus-slack`` with wires extracted from
 ``6_final.spef``: 126 rows, all measured. Each entry gives the worst segment
 first, with its copy, then the worst slack of each other segment over its
-copies. No segment misses. The return request's group segment (+16.1 ps,
-copy 0) ends in the group's arrival compares. It matches the worst setup
-path of the sign-off run on that database, which runs from the return station
-of group 0 into the group (+16.14 ps at SS). The result hops, which have no
-station by design, follow at +16.6 and +21.4 ps.
+copies; the core reset row takes the units' and the groups' copies together.
+No segment misses. The forward request's group segment (+15.7 ps, copy 3)
+ends in the group's arrival compares, and the return result hop, which has
+no station by design, has as little (+15.7 ps, copy 1). The worst setup path
+of the sign-off run on that database is not on a bus: the return port's valid
+into a clock gate of the return ingress buffer (+15.52 ps at SS). In run
+full-10 the return request's group segment (+16.1 ps) was the smallest
+margin and matched that run's worst setup path.
 Figures from a run on a placed or clock-tree database use estimated wires and
 are not entered here.
 
