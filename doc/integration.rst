@@ -8,11 +8,10 @@ forward, result, counter, APB, clock, reset and scan pins are on the west
 edge, and its return and status pins on the east edge. These notes give what
 the top needs to place, route, time and power the four instances.
 
-The measured figures come from run full-10 (RTL d977452) after its timing
-ECO at flow e362208, which moved 1,765 data-path cells to SLVT and left the
-clock network as routed. The sign-off run on that final database passed every
-check (SIGNOFF PASS), and the release run of version 1.0 passed on the same
-database. Every table
+The measured figures come from run full-12 (RTL d977452, flow 661c243) after
+its timing ECO, which moved 525 data-path cells to SLVT and left the clock
+network as routed. The sign-off run on that final database passed every check
+but the comparison of the committed views, which were then updated from it. Every table
 names the run and the source of its figures. The measured figures are made
 again on a new database, one corner per session, by::
 
@@ -27,7 +26,7 @@ the database.
 Outline and orientation
 -----------------------
 
-.. list-table:: Outline, run full-10 (sign-off report and final database)
+.. list-table:: Outline, run full-12 (sign-off report and final database)
    :header-rows: 1
    :widths: 30 70
 
@@ -78,7 +77,7 @@ the span of each port group. The full order along each edge is printed by the
 figures script and is in the abstract LEF. Pins are 0.084 um deep and 0.024 um
 wide.
 
-.. list-table:: Pin spans on M4, run full-10 (figures script, final database)
+.. list-table:: Pin spans on M4, run full-12 (figures script, final database)
    :header-rows: 1
    :widths: 10 48 10 32
 
@@ -140,7 +139,7 @@ Power
 Supply pins and grid
 ~~~~~~~~~~~~~~~~~~~~
 
-.. list-table:: Supply pins, run full-10 (figures script, final database)
+.. list-table:: Supply pins, run full-12 (figures script, final database)
    :header-rows: 1
 
    * - Net
@@ -207,7 +206,7 @@ limit between them:
 * The top takes 1.5% (10.5 mV), from its supply to the M9 pins of each
   instance, with each instance drawing the workload current below.
 
-.. list-table:: Static IR drop, run full-10 (sign-off ir check, TT, workload power)
+.. list-table:: Static IR drop, run full-12 (sign-off ir check, TT, workload power)
    :header-rows: 1
 
    * - Rail
@@ -220,7 +219,7 @@ limit between them:
      - ``clock_gate_tap_138`` at (400.5, 29.4)
    * - VSS
      - 1.5%
-     - 0.66% (4.63 mV)
+     - 0.65% (4.57 mV)
      - ``clock_gate_tap_538`` at (400.5, 29.7)
 
 Sign-off holds the block alone to 3%, so the 1.5% share is checked by
@@ -235,27 +234,27 @@ Power is measured by sign-off on the sustained workload of the testbench
 (``+test=workload``) at TT, 0.7 V, with the extracted wires of the final
 database.
 
-.. list-table:: Power per instance, run full-10 (sign-off power check)
+.. list-table:: Power per instance, run full-12 (sign-off power check)
    :header-rows: 1
 
    * - Group
      - mW
    * - Clock network
-     - 24.9
+     - 25.0
    * - Registers
      - 18.8
    * - Combinational cells
-     - 14.2
+     - 14.1
    * - SRAM macros (18.6 from Liberty, 27.0 of estimates)
      - 45.6
    * - Total (2.5 of it leakage)
-     - 103.5
+     - 103.6
 
 That is 148 mA per instance at 0.7 V, and 414 mW for the four instances. The
 workload runs one descriptor a cycle on each port with one connection opened
 or closed a cycle.
 
-.. list-table:: Workload activity, run full-10 (figures script on the sign-off activity, run length and throughput from the sign-off report)
+.. list-table:: Workload activity, run full-12 (figures script on the sign-off activity, run length and throughput from the sign-off report)
    :header-rows: 1
 
    * - Item
@@ -291,7 +290,7 @@ insertion delay below, so that the port registers of the neighbours see the
 edge at the mean arrival inside the block. The ``clk`` pin is at the north
 corner of the west edge.
 
-.. list-table:: Insertion delay in ps, run full-10 (figures script, extracted parasitics)
+.. list-table:: Insertion delay in ps, run full-12 (figures script, extracted parasitics)
    :header-rows: 1
 
    * - Corner
@@ -301,23 +300,23 @@ corner of the west edge.
      - ``clk`` skew
      - ``pclk`` mean (range)
    * - SS
-     - 512.8
-     - 537.1
-     - 564.5
-     - 51.7
-     - 104.2 (102.7 to 105.4)
+     - 513.8
+     - 539.9
+     - 566.0
+     - 52.3
+     - 103.3 (101.6 to 105.0)
    * - TT
-     - 382.1
-     - 401.6
+     - 380.3
+     - 403.7
      - 420.6
-     - 38.5
-     - 75.4 (74.3 to 76.4)
+     - 40.3
+     - 74.9 (73.6 to 76.2)
    * - FF
-     - 308.9
-     - 325.7
-     - 342.3
-     - 33.4
-     - 59.5 (58.6 to 60.3)
+     - 305.4
+     - 327.6
+     - 343.3
+     - 37.8
+     - 59.1 (58.0 to 60.3)
 
 The means are taken over 18,546 ``clk`` and 151 ``pclk`` registers.
 
@@ -326,11 +325,11 @@ register is one that captures an input or launches an output of its
 interface. The next table gives how far the port registers of each interface
 lie from that mean. Block-level timing already uses the arrival of each
 register, so the top adds nothing for it. Sign-off bounds the offset to the
-larger of 5% of the period and 30 ps (41.7 ps for ``clk``). In full-10 the
-return descriptor inputs are the widest, at 22.1 ps at SS, which is within
+larger of 5% of the period and 30 ps (41.7 ps for ``clk``). In full-12 the
+return descriptor inputs are the widest, at 21.3 ps at SS, which is within
 the flow's aim of 30 ps.
 
-.. list-table:: Port-register arrival in ps, earliest to latest (largest offset from the mean), run full-10 (figures script)
+.. list-table:: Port-register arrival in ps, earliest to latest (largest offset from the mean), run full-12 (figures script)
    :header-rows: 1
 
    * - Interface
@@ -340,34 +339,34 @@ the flow's aim of 30 ps.
      - FF
    * - Forward descriptors in
      - 1,046
-     - 521.8 to 543.5 (15.4)
-     - 390.4 to 409.9 (11.1)
-     - 316.5 to 335.7 (10.0)
+     - 526.3 to 555.6 (15.7)
+     - 394.5 to 418.9 (15.1)
+     - 320.2 to 342.9 (15.3)
    * - Forward credit, ready and result out
      - 32
-     - 526.2 to 543.5 (11.0)
-     - 394.2 to 410.0 (8.4)
-     - 320.6 to 335.8 (10.1)
+     - 527.8 to 545.3 (12.1)
+     - 395.2 to 411.4 (8.6)
+     - 321.2 to 336.9 (9.3)
    * - Return descriptors in
      - 950
-     - 518.7 to 559.2 (22.1)
-     - 385.7 to 415.9 (15.9)
-     - 311.3 to 337.8 (14.4)
+     - 518.5 to 559.5 (21.3)
+     - 385.4 to 417.4 (18.4)
+     - 310.8 to 339.5 (16.8)
    * - Return credit, ready and status out
      - 31
-     - 527.2 to 554.5 (17.3)
-     - 394.1 to 417.6 (16.0)
-     - 319.9 to 341.2 (15.5)
+     - 524.3 to 557.7 (17.9)
+     - 391.9 to 419.6 (15.9)
+     - 318.2 to 342.5 (14.9)
    * - Counter stream out
      - 28
-     - 541.4 to 551.0 (13.8)
-     - 406.3 to 415.5 (14.0)
-     - 330.9 to 340.1 (14.4)
+     - 544.2 to 550.0 (10.1)
+     - 408.1 to 413.4 (9.7)
+     - 332.2 to 337.2 (9.7)
    * - APB (``pclk``)
      - 104
-     - 102.8 to 105.4 (1.4)
-     - 74.4 to 76.4 (1.0)
-     - 58.6 to 60.3 (0.9)
+     - 101.7 to 105.0 (1.7)
+     - 73.7 to 76.2 (1.3)
+     - 58.2 to 60.3 (1.2)
 
 Port budgets
 ------------
@@ -436,12 +435,12 @@ period of their own clock, so the top needs no timing on them beyond its own
 reset tree.
 
 The worst slack of each interface shows how much of its budget is real. In
-full-10 every port path meets at SS. The descriptor inputs have the least
-slack (+18.2 ps on the return side and +26.9 ps on the forward side), so a
-neighbour that uses the whole 330 ps keeps less than 30 ps of margin in a flat
-check.
+full-12 every port path meets at SS. The descriptor inputs have the least
+slack (+15.5 ps on the return side, into a clock gate's enable of the input
+buffer, and +26.8 ps on the forward side), so a neighbour that uses the whole
+330 ps keeps less than 30 ps of margin in a flat check.
 
-.. list-table:: Worst port slack in ps, run full-10 (figures script, extracted parasitics)
+.. list-table:: Worst port slack in ps, run full-12 (figures script, extracted parasitics)
    :header-rows: 1
 
    * - Interface
@@ -449,29 +448,29 @@ check.
      - Hold, SS
      - Hold, FF
    * - Forward descriptors in
-     - +26.9
-     - +109.8
-     - +38.7
+     - +26.8
+     - +105.3
+     - +28.3
    * - Forward credit, ready and results out
-     - +206.2
-     - +105.8
-     - +51.4
+     - +205.7
+     - +107.0
+     - +53.4
    * - Return descriptors in
-     - +18.2
-     - +96.7
-     - +30.2
+     - +15.5
+     - +91.6
+     - +29.9
    * - Return credit, ready and status out
-     - +297.7
-     - +91.3
-     - +43.6
+     - +291.5
+     - +93.2
+     - +45.7
    * - Counter stream out
-     - +118.7
-     - +109.3
+     - +153.3
+     - +108.5
      - +56.2
    * - APB in
-     - +4,285.7
-     - +75.2
-     - +28.1
+     - +4,281.5
+     - +76.1
+     - +28.5
 
 Resets
 ------
@@ -527,7 +526,7 @@ macros are not scanned. The scan flops have only an inverting output, so
 some chains deliver ``scan_in`` inverted at ``scan_out``, as the table
 shows.
 
-.. list-table:: Scan chains, run full-10 (scan shift check on the final database)
+.. list-table:: Scan chains, run full-12 (scan shift check on the final database)
    :header-rows: 1
 
    * - Chain
@@ -550,8 +549,8 @@ shows.
 That is 18,546 ``clk`` flops and 151 ``pclk`` flops, every register of the
 block. The scan shift simulation passed through all 16 chains. The crossing
 check of sign-off, which rejected run full-4b because its chain 15 ended on
-the first stage of a synchronizer, passes on full-10. Every shift-mode path
-of full-10 meets hold, with +15.4 ps at FF as the smallest margin.
+the first stage of a synchronizer, passes on full-12. Every shift-mode path
+of full-12 meets hold, with +13.4 ps at FF as the smallest margin.
 
 Views
 -----
@@ -579,6 +578,6 @@ leaves something out:
 * The GDS has no layout for the SRAM macros, which the kit supplies as
   abstracts only. DRC ran with them as black boxes, and LVS traced the metal
   to the cell pins without device extraction, since ASAP7 has no LVS deck.
-* The netlist is the final one of run full-10's ECO, with the scan chains
-  stitched. The sign-off run on that database compared these views with ones
-  rebuilt from it and found no difference.
+* The netlist is the final one of run full-12's ECO, with the scan chains
+  stitched. After ``make views-update``, sign-off compared the committed
+  views with ones rebuilt from that database and found no difference.
