@@ -147,6 +147,11 @@ views-update`` copied this run's LEF and Liberty models over (8b5c997), and
 check-views failing on the old views (582 arcs off by up to 19.4 ps) and
 passing on this run's (largest difference 2.21 ps, allowed 5).
 
+The release run, ``signoff run signoff/rpt_tracker.toml --release -j 11
+--out build/signoff_release``, a run of its own on the same database after
+the views update, gave SIGNOFF PASS with 30 checks passed, the record check
+comparing all 17 figures with ``runs/signoff.csv`` (``runs/release_1_1.rst``).
+
 .. list-table:: Sign-off figures, run full-12 against run full-10
    :header-rows: 1
 

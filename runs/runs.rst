@@ -170,7 +170,7 @@ the fast corner with 8 ps. Areas are standard cells plus macros.
      - `full_11.rst`
    * - full-12
      - d977452
-     - from run full-11's global route: route stage with the schedule 'large' (2 h 4 min, 33.4 GB, 0 router markers), final, ECO, views, sign-off: 28 passed, rebuilt failed on the old committed views and passed after they were updated
+     - from run full-11's global route: route stage with the schedule 'large' (2 h 4 min, 33.4 GB, 0 router markers), final, ECO, views, sign-off: 28 passed, rebuilt failed on the old committed views and passed after they were updated; release run SIGNOFF PASS (release 1.1)
      - +15.52 (sign-off)
      - 0
      - +13.36 at FF (sign-off)
