@@ -243,15 +243,43 @@ beside the route stage (not committed):
 * B: the macro tree's root buffer moved below the register tree's delay
   buffers, so that both trees share them (about 96 ps at SS). Gate errors
   -37.0 to +27.8 ps, port registers 38.1 ps from the mean (bound 41.7, aim
-  30). Its first hold repair needed 493 buffers against 996 and left less
-  total hold slack missing (-8.46 ns against -11.60 ns) at the same worst
-  endpoint; its setup repair ended 1.3 ps further from the margin. The trial
-  was still in its scan-shift hold repair when this record was written (it
-  runs at 1 thread); its slack after global route is not known.
+  30). The tree stage then inserted 840 hold buffers against 1,168 and ended
+  at -10.87 ps setup (full-10: -6.94 ps) and +16.76 ps hold on estimated
+  wires. Global route (4 threads, this run's layer adjustments) against run
+  full-11's, which started from run full-10's tree with the same settings:
+
+  .. list-table:: Global route, trial B against run full-11 (``5_1_grt.log``, estimated wires)
+     :header-rows: 1
+
+     * - Worst clk slack
+       - trial B
+       - full-11
+     * - setup, SS
+       - +12.07 ps (``gen_group[0].u_group.cross_waits[107]``)
+       - +10.88 ps (``gen_group[0].u_group.cross_waits[87]``)
+     * - hold, SS
+       - +56.48 ps
+       - +54.79 ps
+     * - setup, FF
+       - +205.04 ps
+       - +211.51 ps
+     * - hold, FF
+       - +21.76 ps
+       - +27.66 ps
+     * - hold buffers at global route
+       - 359
+       - 348
+
+  The shared delay buffers gained 1.2 ps of setup at SS, far less than the
+  about 10 ps that 96 ps of shared tree should give under the 5% derates,
+  and cost 5.9 ps of hold at FF.
 
 Neither is in the flow: A breaks the port-register bound, and B gives up 8
-ps of the port-register aim for a trunk whose gain has not been measured on
-a routed database.
+ps of the port-register aim and 5.9 ps of hold at FF for 1.2 ps of setup.
+The taps of the gated registers need pins of the register tree at the right
+arrival near each gate; a trunk shared by both trees needs the gates' branches
+built from the register tree's upper levels with their own balancing, which
+is a larger change to the tree stage.
 
 Not done
 --------
@@ -261,4 +289,5 @@ Not done
   measured run.
 * The flow's stages up to global route run at 8 threads and the router at 14;
   no run has measured the whole flow at 8 threads with this schedule.
-* The clock-tree trials above stopped at the tree stage.
+* Trial A stopped at the tree stage and trial B at global route; neither was
+  routed in detail or signed off.

@@ -17,7 +17,7 @@ Closed since run full-6: the gate-level throughput miss (queue depth 8 in d97745
 Open:
 
 - Run time and memory of a whole `make signoff` (the project's own open item in `signoff/pending`): about 5 h 6 min to the verdict and 33.4 GB in detailed route (run full-12, summed from its stages and the earlier stages of runs full-10 and full-11), against an aim of 5 h at 8 threads and 32 GB. Four measured attempts have gone through the route stage: the thinner grid (run full-6), 14 threads with jemalloc (run full-8), global-route layer adjustments (run full-11) and the route schedule `large` with those adjustments (run full-12: workers of 10 gcells in the two rip-up iterations, no third rip-up, then repair iterations; 0 router violations in 2 h 4 min against 1 left after 3 h 0 min at 43.7 GB in run full-10). The router runs at 14 threads, and the clock-tree stage (59 minutes, most of it hold repair) is now the largest step before it (`runs/full_12.rst`).
-- The clock tree's launch and capture share only the port's two wire buffers on the worst paths (run full-10), because the gated registers hang on what the tree builder's macro tree leaves. Two trials at the tree stage (`runs/full_12.rst`) did not go into the flow: removing the macro tree with its dummy loads left the port registers 70 ps from the mean (bound 41.7 ps); hanging it below the register tree's delay buffers left them at 38.1 ps (aim 30) and was not taken to a routed database.
+- The clock tree's launch and capture share only the port's two wire buffers on the worst paths (run full-10), because the gated registers hang on what the tree builder's macro tree leaves. Two trials at the tree stage (`runs/full_12.rst`) did not go into the flow: removing the macro tree with its dummy loads left the port registers 70 ps from the mean (bound 41.7 ps); hanging it below the register tree's delay buffers left them at 38.1 ps (aim 30) and gained 1.2 ps of setup at global route for 5.9 ps less hold at FF.
 - Two mutants of control logic survive the bench. Since release 1.0 the bench has a start-up and register-timing run (fc234bc), and sign-off's mutants check on it (`--only design,bench,coverage,mutants`) catches 30 of 30 drawn mutants and 18 of 20 in control logic, in release 1.1 as well (release 1.0: 96.7% and 80.0%). Neither changes a port output: one removes the reset of a bank's issue register, whose stale value writes a bucket that the init sweep clears, and one lets a counter pipeline pop with no valid slot, which reads word 0 and writes nothing (the plan, section Verification).
 - The figures of the SRAM macros rest on the kit's typical-only abstract models, so every timing and power figure that involves them is an estimate.
 
