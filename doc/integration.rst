@@ -11,7 +11,8 @@ the top needs to place, route, time and power the four instances.
 The measured figures come from run full-12 (RTL d977452, flow 661c243) after
 its timing ECO, which moved 525 data-path cells to SLVT and left the clock
 network as routed. The sign-off run on that final database passed every check
-but the comparison of the committed views, which were then updated from it. Every table
+but the comparison of the committed views, which were then updated from it,
+and the release run of version 1.1 passed on the same database. Every table
 names the run and the source of its figures. The measured figures are made
 again on a new database, one corner per session, by::
 
