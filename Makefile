@@ -59,7 +59,7 @@ FINAL_CHECK_ARGS = XCHECK_NETLIST=$(FINAL_RESULTS)/6_final.v SLVT_DB=$(FINAL_RES
 
 # The timing ECO makes the final database from the routed one (its two extractions side by side), and the
 # views are built from it ahead of the sign-off run, which compares the committed ones.
-signoff: final
+signoff: fill
 	status=0; \
 	$(MAKE) --no-print-directory -j2 eco || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \

@@ -7,6 +7,10 @@ export PLATFORM = asap7
 export FLOW_DIR
 export NUM_CORES = 8
 
+# The stage metrics (report_metrics at the end of every stage) are left out: no check or record reads them,
+# and each stage's own hooks write the reports that the run records quote.
+export SKIP_REPORT_METRICS = 1
+
 # SOURCES
 design_files := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/design.json"))["files"]))')
 export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(design_files))

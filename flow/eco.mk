@@ -13,7 +13,7 @@
 ECO_VARIANT ?= eco
 ECO_MODE ?= vt
 ECO_WORK ?= $(FLOW_WORK)
-ECO_SOURCE ?= $(FLOW_RESULTS)/6_final.odb
+ECO_SOURCE ?= $(FLOW_RESULTS)/6_1_fill.odb
 ECO_SYNTH_NETLIST ?= $(FLOW_RESULTS)/1_2_yosys.v
 ECO_PARASITICS ?= $(ECO_WORK)/eco_parasitics
 # The router's report of what its last iteration left in the routed database (flow/eco_route_rules.tcl)
@@ -43,8 +43,10 @@ eco-repair: $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef
 	  ECO_ROUTE_DRC=$(abspath $(ECO_ROUTE_DRC)) \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco
 
-# The flow's own final report and GDS steps turn 6_1_fill.odb into 6_final.odb, .v, .def and .gds. Sign-off
-# also reads the synthesis netlist, which the ECO leaves as it is.
+# The flow's own final report and GDS steps turn 6_1_fill.odb into 6_final.odb, .v, .def, .spef and .gds.
+# The own checks read the extracted 6_final.spef. The report's drop analysis is left out (empty supply
+# lists): sign-off judges drop on its own extraction. Sign-off also reads the synthesis netlist, which the
+# ECO leaves as it is.
 eco-final: eco-repair
-	$(ECO_ORFS) do-6_report do-gds
+	$(ECO_ORFS) PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES= do-6_report do-gds
 	cp $(ECO_SYNTH_NETLIST) $(ECO_RESULTS)/1_2_yosys.v

@@ -17,7 +17,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLO
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ARGS)
 
-.PHONY: synth floorplan place cts grt grt-trial route route-steps final flow-ci flow-ci-place flow-image check-floorplan check-floorplan-test
+.PHONY: synth floorplan place cts grt grt-trial route route-steps fill final flow-ci flow-ci-place flow-image check-floorplan check-floorplan-test
 
 # STAGES
 # Each stage keeps its database under $(FLOW_RESULTS): 3_place, 4_cts, 5_1_grt, 5_route, 6_final.
@@ -45,6 +45,14 @@ route: grt
 	test -f $(ROUTE_MALLOC)
 	$(ORFS) route
 
+# The routed database after the fill step, which the timing ECO reads (eco.mk). make signoff stops the base
+# variant here: its final report (extraction, drop analysis, stage metrics and pictures) took 10 min 51 s in
+# run full-12 and nothing downstream read it, since the ECO extracts its own parasitics and sign-off judges
+# drop and power.
+fill: route
+	$(ORFS) $(CURDIR)/$(FLOW_RESULTS)/6_1_fill.odb
+
+# The base variant's own final database, report and GDS, by hand only.
 final: route
 	$(ORFS) final
 
