@@ -121,12 +121,14 @@ flow-ci: flow-ci-place
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-test CHECK_DB=$(CI_DB)
 
 # LAYOUT PICTURE
-# make flow-image IMAGE_STAGE=5_route for the routed layout
+# make flow-image IMAGE_STAGE=5_route for the routed layout; the final layout after the timing ECO is
+# make flow-image IMAGE_RESULTS=build/flow/results/asap7/rpt_tracker/eco IMAGE_STAGE=6_final
 IMAGE_STAGE ?= 3_place
+IMAGE_RESULTS ?= $(FLOW_RESULTS)
 
 flow-image:
-	test -f $(FLOW_RESULTS)/$(IMAGE_STAGE).odb
-	IMAGE_DB=$(FLOW_RESULTS)/$(IMAGE_STAGE).odb IMAGE_DEF=$(FLOW_WORK)/$(IMAGE_STAGE).def \
+	test -f $(IMAGE_RESULTS)/$(IMAGE_STAGE).odb
+	IMAGE_DB=$(IMAGE_RESULTS)/$(IMAGE_STAGE).odb IMAGE_DEF=$(FLOW_WORK)/$(IMAGE_STAGE).def \
 	  openroad -exit -no_splash flow/save_image.tcl
 	klayout -zz -r flow/save_image.py -rd def_file=$(FLOW_WORK)/$(IMAGE_STAGE).def \
 	  -rd png_file=$(FLOW_WORK)/rpt_tracker_$(IMAGE_STAGE).png

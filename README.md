@@ -2,21 +2,21 @@
 
 `rpt_tracker` is the return-path connection tracker of a load-balancing switch: one instance per packet pipeline. It takes one forward descriptor (client to VIP) and one return descriptor (server to client) per 1.2 GHz cycle, looks both up in a 16,384-connection flow table held in 16 SRAM banks, opens connections on a forward SYN and closes them on FIN or RST from either side, and streams active-connection counts for 1,024 backends to the backend selector. It is implemented flat in ASAP7 with OpenROAD-flow-scripts and the project's own Tcl hooks, as a 526.77 x 132.84 um strip with the forward side on the west edge and the return side on the east edge.
 
-![layout](runs/img/full_12_final.png)
+![layout](runs/img/full_13_final.png)
 
-The picture is the final layout of run full-12: the 16 flow banks (grey) along the north edge in face-to-face pairs, the two counter macros in the west zone, and the standard cells (blue) in the channels and the south band, with the forward side west and the return side east.
+The picture is the final layout of run full-13 (the same as run full-12's): the 16 flow banks (grey) along the north edge in face-to-face pairs, the two counter macros in the west zone, and the standard cells (blue) in the channels and the south band, with the forward side west and the return side east.
 
 ## Status
 
 Release 1.1 is run full-12 after its timing ECO: `signoff run signoff/rpt_tracker.toml --release` gives SIGNOFF PASS with 30 checks passed (`runs/release_1_1.rst`). The design is **signed off**: `signoff run signoff/rpt_tracker.toml --record` on the database of run full-12 (RTL d977452, flow 661c243) passed 28 checks and failed only `rebuilt` until the committed views were updated from that database, after which `rebuilt` passed and so did the release run; every own check passes on it (`runs/full_12.rst`). Release 1.0 (run full-10, `runs/release_1_0.rst`) stays tagged. The RTL, the bench, the models and the CI checks pass (`make ci` from a fresh clone with an empty HOME, about 13 minutes).
 
-Run full-12 changed only how the layout is routed: the global router's layer adjustments and the detailed router's schedule, which took the route stage from 3 h 0 min at 43.7 GB (run full-10) to 2 h 4 min at 33.4 GB with no router violation left.
+Run full-12 changed only how the layout is routed: the global router's layer adjustments and the detailed router's schedule, which took the route stage from 3 h 0 min (run full-10) to 2 h 4 min with no router violation left. Run full-13 is one whole `make signoff` in a fresh clone of b4016b3 with an empty build folder, timed in one go: SIGNOFF PASS (28 passed; `lock` not applicable, since the clone has no locked limits beside it) in 4 h 34 min, every own check passing, and the same sign-off figures, views and layout as run full-12 (`runs/full_13.rst`).
 
 Closed since run full-6: the gate-level throughput miss (queue depth 8 in d977452), setup at SS (threshold-voltage ECO on the routed database), the router's last marker (a clock net's non-default spacing to a supply pad, taken off by the ECO with the layer's own spacing met), and the port-register spread (the ECO no longer swaps clock buffers).
 
 Open:
 
-- Run time and memory of a whole `make signoff` (the project's own open item in `signoff/pending`): about 5 h 6 min to the verdict and 33.4 GB in detailed route (run full-12, summed from its stages and the earlier stages of runs full-10 and full-11), against an aim of 5 h at 8 threads and 32 GB. Four measured attempts have gone through the route stage: the thinner grid (run full-6), 14 threads with jemalloc (run full-8), global-route layer adjustments (run full-11) and the route schedule `large` with those adjustments (run full-12: workers of 10 gcells in the two rip-up iterations, no third rip-up, then repair iterations; 0 router violations in 2 h 4 min against 1 left after 3 h 0 min at 43.7 GB in run full-10). The router runs at 14 threads, and the clock-tree stage (59 minutes, most of it hold repair) is now the largest step before it (`runs/full_12.rst`).
+- Run time and memory of a whole `make signoff` (the project's own open item in `signoff/pending`), against an aim of 5 h at 8 threads and 32 GB. Run time: 4 h 34 min to the verdict, measured in one go (run full-13), after b4016b3 left out the base variant's final report and the stage metrics, which nothing read; but detailed route runs at 14 threads, not 8, and no route stage with the schedule `large` has been measured at 8. Memory: the route stage's peak is 33,358,616 KiB, which is 31.8 GiB or 34.2 GB (earlier records wrote it as 33.4 GB, the KiB count over 10^6): under the aim if read in GiB, the unit of the machine's 48, and over it by 2.2 GB if read in 10^9 bytes. The libraries that the route stage loads and does not use take 0.56 GiB of it. Five measured attempts: the thinner grid (run full-6), 14 threads with jemalloc (run full-8), global-route layer adjustments (run full-11), the route schedule `large` (run full-12) and the reports left out (run full-13).
 - The clock tree's launch and capture share only the port's two wire buffers on the worst paths (run full-10), because the gated registers hang on what the tree builder's macro tree leaves. Two trials at the tree stage (`runs/full_12.rst`) did not go into the flow: removing the macro tree with its dummy loads left the port registers 70 ps from the mean (bound 41.7 ps); hanging it below the register tree's delay buffers left them at 38.1 ps (aim 30) and gained 1.2 ps of setup at global route for 5.9 ps less hold at FF.
 - Two mutants of control logic survive the bench. Since release 1.0 the bench has a start-up and register-timing run (fc234bc), and sign-off's mutants check on it (`--only design,bench,coverage,mutants`) catches 30 of 30 drawn mutants and 18 of 20 in control logic, in release 1.1 as well (release 1.0: 96.7% and 80.0%). Neither changes a port output: one removes the reset of a bank's issue register, whose stale value writes a bucket that the init sweep clears, and one lets a counter pipeline pop with no valid slot, which reads word 0 and writes nothing (the plan, section Verification).
 - The figures of the SRAM macros rest on the kit's typical-only abstract models, so every timing and power figure that involves them is an estimate.
@@ -44,7 +44,7 @@ All figures are from run full-12 (RTL d977452, flow 661c243) at sign-off (`runs/
 | Static IR drop | at most 3% per rail; the plan gives the block 1.5% | 0.68% (4.76 mV) | sign-off ir |
 | Power at the workload | none | 103.6 mW (25.0 mW clock, 45.6 mW macros, estimate) | sign-off power |
 | Routing | signals M1 to M7, power M8 and M9 | signals M2 to M7, 0 router markers, DRC and LVS pass | sign-off routing, drc, lvs |
-| Run time of `make signoff` (aim) | 5 h at 8 threads, 32 GB | about 5 h 6 min (summed from the stages), 33.4 GB in detailed route; open | run full-12 |
+| Run time of `make signoff` (aim) | 5 h at 8 threads, 32 GB | 4 h 34 min to the verdict with detailed route at 14 threads; peak 33,358,616 KiB (31.8 GiB, 34.2 GB) in detailed route; open | run full-13 (b4016b3), measured in one go |
 
 ## Hand-off
 
@@ -79,8 +79,8 @@ The project needs these tools on the machine; `.ci/run` stops if one is missing:
 | `make bench` | The bench on the RTL through `signoff run --only design,bench` |
 | `make debug` | A Verilator build of the bench for one run by hand (`build/debug/Vrpt_tracker_tb +test=NAME +period_ns=0.8333`) |
 | `make model` | The Murphi models of ordering and of the bank pipeline (about 8 minutes) |
-| `make synth floorplan place cts grt route final` | Flow stages; each database is kept under `build/flow/results` |
-| `make signoff` | Every result from the RTL to the routed GDS, the timing ECO (`make eco`), the views, then `signoff run` with `--record` and the project's own checks on the ECO's database; about 2 h to global route on 8 threads (runs full-10 and full-11), then in run full-12 2 h 4 min of detailed route on 14 threads (peak 33.4 GB), 11 minutes for the final stage, 16 minutes for the ECO and its GDS, 6 minutes for the views and 29 minutes for the sign-off run |
+| `make synth floorplan place cts grt route fill final` | Flow stages; each database is kept under `build/flow/results`. `make signoff` stops the base variant at `fill`, which the ECO reads; `final` gives its own final report by hand |
+| `make signoff` | Every result from the RTL to the routed GDS, the timing ECO (`make eco`), the views, then `signoff run` with `--record` and the project's own checks on the ECO's database. In run full-13, from a fresh clone: 1 h 36 min to global route on 8 threads, 2 h 6 min of detailed route on 14 threads (peak 31.8 GiB), 8 minutes for the ECO with its final report and GDS, 7 minutes for the views and 37 minutes for the sign-off run at `-j 8`; 4 h 34 min to the verdict, OWN_CHECKS_TIME with the own checks |
 | `make route-steps` | A trial of the detailed router's schedule from the global-route database (`flow/route_steps.tcl`, `ROUTE_SCHEDULE=repair`, `skip2`, `small0`, `large0` or `large`), into `build/flow/route_steps`; the route stage runs the schedule named by `ROUTE_STAGE_SCHEDULE` in `flow/config.mk` (`large`) |
 | `make grt-trial` | A trial of the global router's layer adjustments on the clock-tree database (`flow/grt_trial.tcl`, `GRT_TRIAL_ADJUSTMENTS`), into `build/flow/grt_trial` |
 | `make eco` | The timing ECO on the routed database (also run by `make signoff`): data-path cells of setup paths under the margin move to their SLVT twins of the same layout, no wire changes, and the clock network is left as routed; port registers later than 37 ps after the mean clk arrival would get their leaf clock buffers in SLVT (`flow/eco_port_clock.tcl`, none in runs full-10 and full-12); a router marker that misses only the clock tree's non-default spacing to a supply shape, with the layer's own spacing met, has that net's rule taken off (`flow/eco_route_rules.tcl`); written as the flow variant `eco`, which sign-off and the views read. `ECO_MODE=route` (buffers, sizing, rerouting) is a manual option whose detailed route reruns the whole design |
