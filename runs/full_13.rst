@@ -103,6 +103,14 @@ the same violations after each step as run full-12 (35,859, 6,723, 353, 64,
      - 4 h 34 min 26 s (start 07:04:58, verdict 11:39:24)
      - about 5 h 6 min (sum)
      -
+   * - own checks after the verdict
+     - 29 min 7 s
+     - not timed
+     -
+   * - whole ``make signoff`` (``/usr/bin/time -v``), exit status 0
+     - 5 h 3 min 32 s
+     - not run in one go
+     - 33,358,616 KiB
 
 The stage times are ORFS's ``Elapsed time`` lines; the rows from the ECO on
 are file times of the make target's outputs. Without the metrics the floorplan was 1 min 39 s shorter than in run
@@ -150,11 +158,31 @@ fast model the slow clock-to-output.
 Own checks
 ----------
 
-The make target runs the own checks after the verdict (checks, checks-test,
-bus-slack, reset-xcheck-netlist, check-views, check-views-test). They were
-still running (the scan shift simulation of the checks) when this record was
-first written; their result and the whole run's time follow below once the
-target ends.
+The make target ran the own checks after the verdict, each on the ECO's final
+database, and ended with exit status 0 at 12:08:31. The lines in the make log
+(the second reset line is the final netlist's run, the two model lines SS and
+FF):
+
+.. code-block:: text
+
+   PASS reset X check: no control output unknown in 740 clk cycles from the first edge after reset
+   PASS scan shift: 16 chains, 151 to 1237 flops, 300 pattern bits each arrived
+   PASS utilization 54.2% (cells 14154 um2, macros 23033 um2, core 68556 um2) in 2_floorplan.odb
+   PASS SLVT share 4.0% (5909 of 146462 cells) in 6_final.odb
+   PASS clock: port registers up to 21.3 ps from the mean clk arrival (slow) in 6_final.odb, wires extracted from 6_final.spef, within the aim of 30.0 ps
+   PASS bus slack: 126 rows in 6_final.odb, wires extracted from 6_final.spef, clocks propagated
+   PASS reset X check: no control output unknown in 740 clk cycles from the first edge after reset
+   PASS LEF check
+   PASS model check
+   PASS model check
+
+``checks-test`` and ``check-views-test`` failed each check on its bad case
+with the expected messages (reset X, scan shift, utilization, SLVT share,
+clock without a tree and with skew, LEF pin side, missing pin and open M5,
+model setup and clock to output), as they should. The two scan shift
+simulations (the final netlist and its bad case) took most of the 29 minutes.
+
+The machine's memory in use, sampled every 20 s, peaked at 33,324 MiB.
 
 Not done
 --------

@@ -180,7 +180,7 @@ the fast corner with 8 ps. Areas are standard cells plus macros.
      - `full_12.rst`
    * - full-13
      - d977452
-     - whole make signoff from a fresh clone of b4016b3, in one go: SIGNOFF PASS (28 passed, lock not applicable in the clone) 4 h 34 min after the start; route stage 2 h 6 min at 33,358,616 KiB (31.8 GiB); own checks pass
+     - whole make signoff from a fresh clone of b4016b3, in one go: SIGNOFF PASS (28 passed, lock not applicable in the clone) 4 h 34 min after the start; route stage 2 h 6 min at 33,358,616 KiB (31.8 GiB); own checks pass, whole target 5 h 3 min
      - +15.52 (sign-off)
      - 0
      - +13.36 at FF (sign-off)

@@ -10,7 +10,7 @@ The picture is the final layout of run full-13 (the same as run full-12's): the 
 
 Release 1.1 is run full-12 after its timing ECO: `signoff run signoff/rpt_tracker.toml --release` gives SIGNOFF PASS with 30 checks passed (`runs/release_1_1.rst`). The design is **signed off**: `signoff run signoff/rpt_tracker.toml --record` on the database of run full-12 (RTL d977452, flow 661c243) passed 28 checks and failed only `rebuilt` until the committed views were updated from that database, after which `rebuilt` passed and so did the release run; every own check passes on it (`runs/full_12.rst`). Release 1.0 (run full-10, `runs/release_1_0.rst`) stays tagged. The RTL, the bench, the models and the CI checks pass (`make ci` from a fresh clone with an empty HOME, about 13 minutes).
 
-Run full-12 changed only how the layout is routed: the global router's layer adjustments and the detailed router's schedule, which took the route stage from 3 h 0 min (run full-10) to 2 h 4 min with no router violation left. Run full-13 is one whole `make signoff` in a fresh clone of b4016b3 with an empty build folder, timed in one go: SIGNOFF PASS (28 passed; `lock` not applicable, since the clone has no locked limits beside it) in 4 h 34 min, every own check passing, and the same sign-off figures, views and layout as run full-12 (`runs/full_13.rst`).
+Run full-12 changed only how the layout is routed: the global router's layer adjustments and the detailed router's schedule, which took the route stage from 3 h 0 min (run full-10) to 2 h 4 min with no router violation left. Run full-13 is one whole `make signoff` in a fresh clone of b4016b3 with an empty build folder, timed in one go: SIGNOFF PASS (28 passed; `lock` not applicable, since the clone has no locked limits beside it) in 4 h 34 min, every own check passing (5 h 4 min for the whole target), and the same sign-off figures, views and layout as run full-12 (`runs/full_13.rst`).
 
 Closed since run full-6: the gate-level throughput miss (queue depth 8 in d977452), setup at SS (threshold-voltage ECO on the routed database), the router's last marker (a clock net's non-default spacing to a supply pad, taken off by the ECO with the layer's own spacing met), and the port-register spread (the ECO no longer swaps clock buffers).
 
@@ -80,7 +80,7 @@ The project needs these tools on the machine; `.ci/run` stops if one is missing:
 | `make debug` | A Verilator build of the bench for one run by hand (`build/debug/Vrpt_tracker_tb +test=NAME +period_ns=0.8333`) |
 | `make model` | The Murphi models of ordering and of the bank pipeline (about 8 minutes) |
 | `make synth floorplan place cts grt route fill final` | Flow stages; each database is kept under `build/flow/results`. `make signoff` stops the base variant at `fill`, which the ECO reads; `final` gives its own final report by hand |
-| `make signoff` | Every result from the RTL to the routed GDS, the timing ECO (`make eco`), the views, then `signoff run` with `--record` and the project's own checks on the ECO's database. In run full-13, from a fresh clone: 1 h 36 min to global route on 8 threads, 2 h 6 min of detailed route on 14 threads (peak 31.8 GiB), 8 minutes for the ECO with its final report and GDS, 7 minutes for the views and 37 minutes for the sign-off run at `-j 8`; 4 h 34 min to the verdict, OWN_CHECKS_TIME with the own checks |
+| `make signoff` | Every result from the RTL to the routed GDS, the timing ECO (`make eco`), the views, then `signoff run` with `--record` and the project's own checks on the ECO's database. In run full-13, from a fresh clone: 1 h 36 min to global route on 8 threads, 2 h 6 min of detailed route on 14 threads (peak 31.8 GiB), 8 minutes for the ECO with its final report and GDS, 7 minutes for the views and 37 minutes for the sign-off run at `-j 8`; 4 h 34 min to the verdict, 5 h 4 min with the own checks |
 | `make route-steps` | A trial of the detailed router's schedule from the global-route database (`flow/route_steps.tcl`, `ROUTE_SCHEDULE=repair`, `skip2`, `small0`, `large0` or `large`), into `build/flow/route_steps`; the route stage runs the schedule named by `ROUTE_STAGE_SCHEDULE` in `flow/config.mk` (`large`) |
 | `make grt-trial` | A trial of the global router's layer adjustments on the clock-tree database (`flow/grt_trial.tcl`, `GRT_TRIAL_ADJUSTMENTS`), into `build/flow/grt_trial` |
 | `make eco` | The timing ECO on the routed database (also run by `make signoff`): data-path cells of setup paths under the margin move to their SLVT twins of the same layout, no wire changes, and the clock network is left as routed; port registers later than 37 ps after the mean clk arrival would get their leaf clock buffers in SLVT (`flow/eco_port_clock.tcl`, none in runs full-10 and full-12); a router marker that misses only the clock tree's non-default spacing to a supply shape, with the layer's own spacing met, has that net's rule taken off (`flow/eco_route_rules.tcl`); written as the flow variant `eco`, which sign-off and the views read. `ECO_MODE=route` (buffers, sizing, rerouting) is a manual option whose detailed route reruns the whole design |
