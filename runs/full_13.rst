@@ -179,8 +179,11 @@ FF):
 ``checks-test`` and ``check-views-test`` failed each check on its bad case
 with the expected messages (reset X, scan shift, utilization, SLVT share,
 clock without a tree and with skew, LEF pin side, missing pin and open M5,
-model setup and clock to output), as they should. The two scan shift
-simulations (the final netlist and its bad case) took most of the 29 minutes.
+model setup and clock to output), as they should. The scan shift simulations
+(the final netlist's, then its bad case's) were running at every look at the
+log from 11:40 to 11:57. From 11:47 on, ``make ci`` ran beside the own checks
+in another clone (e504bd9: "ci: 3 passed, 0 failed" in 735 s), so their 29
+minutes are not a quiet machine's.
 
 The machine's memory in use, sampled every 20 s, peaked at 33,324 MiB.
 
@@ -191,4 +194,6 @@ Not done
   route stage at 8 threads with the schedule ``large``.
 * The memory aim is open on its unit (above).
 * The test of the ECO change ran beside the first 8 minutes of the run at
-  4 threads, during synthesis and the floorplan.
+  4 threads, during synthesis and the floorplan, and CI beside the own checks.
+* ``lock`` was not applicable in the clone's folder. The committed copy of the
+  limits is compared by the release runs and by ``make ci``.
