@@ -195,5 +195,6 @@ Not done
 * The memory aim is open on its unit (above).
 * The test of the ECO change ran beside the first 8 minutes of the run at
   4 threads, during synthesis and the floorplan, and CI beside the own checks.
-* ``lock`` was not applicable in the clone's folder. The committed copy of the
-  limits is compared by the release runs and by ``make ci``.
+* ``lock`` was not applicable in the clone's folder, and so in the CI clone.
+  In the project's own checkout, ``signoff run signoff/rpt_tracker.toml
+  --only lock`` passed on f98c897's copy of the limits (2 of 2 items).
