@@ -3,7 +3,6 @@
   "files": [
     "rtl/rpt_pkg.sv",
     "rtl/rpt_clock_gate.sv",
-    "rtl/rpt_sync.sv",
     "rtl/rpt_reset_sync.sv",
     "rtl/rpt_pipe.sv",
     "rtl/rpt_bank_ram.sv",
@@ -67,6 +66,7 @@
       "+test=apb_reset",
       "+test=apb_core_reset",
       "+test=aging",
+      "+test=aging_load,aging_off",
       "+test=counter_stream",
       "+test=stalls",
       "+test=register_timing"

@@ -262,10 +262,11 @@ plan, and each held. Its minor findings follow.
        of the forwarding multiplexer is never selected, and the bank model's
        case B1 cannot occur under this rule.
      - Minor
-     - The input is removed and the scanner's read rule kept. The bank model
-       asserts that a scanner compare never meets a held update and finds no
-       error (284,956 states).
-     - ``make model``, assertion ``a_scan_forward``
+     - The scanner reads in a request's compare cycle as well, so that a
+       request every second cycle cannot starve it, and the input feeds the
+       scanner compare with the request update of its bucket (B1). The bank
+       model variant without that input fails.
+     - ``make model``, ``+test=aging_load``
    * - A9
      - The event-room flags allow two reservations a cycle at six of eight
        entries. A flag taken from the count of the previous cycle would let

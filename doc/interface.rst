@@ -630,34 +630,40 @@ bucket, changes every entry as below and writes the bucket back.
 Register AGE_PERIOD sets the spacing of visits in core cycles, and 0 turns
 aging off. A hit on an IDLE entry makes it ACTIVE again (see Outcome).
 
-* Two visits of one bank are at least AGE_PERIOD cycles apart. The first comes
-  no earlier than AGE_PERIOD cycles after ready rises or after aging is turned
-  on.
-* A visit reads only in a cycle in which its bank takes no request read, so a
-  request read always wins. The visit's new bucket is held until a cycle with
-  no read and is forwarded to any request that reads the bucket meanwhile.
-* A bank makes at most one visit every 3 cycles. In a bank without requests,
-  visits are at most AGE_PERIOD + 4 cycles apart. Each request to the bank can
-  delay the next visit by up to 3 cycles (its read, compare and write). This
-  bound is not proven.
-* When a request that read the held bucket writes it before the visit is
-  written, the visit's own write is dropped. The request's write already
-  carries the visit's change, so the visit still counts, with its eviction
-  events and EVICTIONS count.
-* When a request to another bucket of the bank needs the write register before
-  the visit is written, the visit is cancelled. It changes nothing, makes no
-  event, and the same bucket is visited again later.
+* The group's period count ticks every AGE_PERIOD cycles, and a bank makes
+  one visit for each tick. Ticks that come while a visit is due and has not
+  read merge into one. The first tick comes AGE_PERIOD cycles after a write
+  of AGE_PERIOD.
+* A visit reads only in a cycle in which its bank takes no request read and
+  writes no request update, so requests always win the port. The visit's new
+  bucket is held until such a cycle and is forwarded to any request that reads
+  the bucket meanwhile. A held visit is never cancelled.
+* When a request that read the held bucket changes it, the visit's own write
+  is dropped. The request's write already carries the visit's change, so the
+  visit still counts, with its eviction events and EVICTIONS count.
+* A bank makes at most one visit every 2 cycles, and every 3 when the visit
+  changes its bucket.
+
+Call a bank cycle free when the bank takes no request read and writes no
+request update in it. Once a visit is due and the evictions of the previous
+visit have been sent, it reads by the third free cycle of its bank. Each
+request to a bank takes at most two of its cycles (its read and its update),
+so in a bank without requests, visits are at most AGE_PERIOD + 3 cycles apart,
+and each request to the bank delays the next visit by at most 2 cycles. A
+bank sends at most one eviction every other cycle, up to 4 a visit.
 
 From these rules an entry whose hits reach its port less than
 256 x AGE_PERIOD - 32 cycles apart is never evicted, the 32 cycles covering the
 spread of request latency under light load. An entry that is not hit is
-evicted within 2 x 256 x (AGE_PERIOD + 4) cycles plus up to 3 cycles for each
-request to its bank meanwhile, and one more round of 256 visits for each visit
-of its bucket that was cancelled.
+evicted within 2 x 256 visits of its bank, that is within
+2 x 256 x (AGE_PERIOD + 3) cycles, plus 2 cycles for each request to its bank
+and the time that the bank waits to send its evictions meanwhile.
 
-A new AGE_PERIOD applies at once. Once a write of it has completed, the next
-visit of a bank without requests is no more than AGE_PERIOD + 8 cycles away,
-and no earlier than AGE_PERIOD cycles after the previous visit.
+A new AGE_PERIOD applies at once. A write restarts the period count and drops
+a visit that is due but has not read, both before the write completes. Once a
+write has completed, no visit reads until the new period has run from the
+restart, so a write of 0 stops aging at once. The next visit of a bank
+without requests is then no more than AGE_PERIOD + 8 cycles away.
 
 Counter stream
 --------------

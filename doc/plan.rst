@@ -59,7 +59,7 @@ Units
 
 SRAMs, clock gates (``ICGx1_ASAP7_75t_R``) and synchronizers sit behind
 wrappers (``rpt_bank_ram``, ``rpt_counter_ram``, ``rpt_clock_gate``,
-``rpt_sync``, ``rpt_reset_sync``). Plain register stages for watermarks,
+``rpt_regs_sync``, ``rpt_reset_sync``). Plain register stages for watermarks,
 credits, events and reset fan-out use ``rpt_pipe``. The kit's simulation models
 of both macros OR a write into the stored word, so we use our own models with
 the LEF pins that overwrite.
@@ -144,7 +144,8 @@ Bank port schedule
 ~~~~~~~~~~~~~~~~~~
 
 A bank takes at most one read a cycle, and the two directions never issue to
-one bank in the same cycle. A request read always wins the port.
+one bank in the same cycle. A request read always wins the port, a request
+update comes next, and the update of an aging visit last.
 
 * A request's update waits in the bank's write register while reads take the
   port, and it is written in the first cycle without a read. Every read of
@@ -158,52 +159,52 @@ one bank in the same cycle. A request read always wins the port.
   three cycles.
 * A bank writes only when the bucket changes.
 
-A compare takes its bucket from the write register when that register holds
-an update of the same bucket that is not yet written. The cases are:
+A compare takes its bucket from a register when that register holds an update
+of the same bucket that is not yet written. The cases are:
 
 * a request compares the bucket that the previous request writes in this
   cycle (compare-stage forwarding),
-* a request or the scanner reads a bucket with a held scanner update or a
-  deferred request update,
-* the scanner compares a bucket that a request is writing.
+* a request reads a bucket with a held visit or a deferred request update,
+* the scanner compares a bucket that it read in the compare cycle of a
+  request that changed it (B1).
 
-The priority is the compare stage, then the held write, then the macro data.
-An earlier rule let the scanner read in a request's compare cycle, and the
-bank model found the case that then needs forwarding to the scanner (B1). An
-open reads bucket 0 in cycle 0, the scanner reads bucket 0 in cycle 1 and gets
-the old bucket, and in cycle 2 the open writes while the scanner compares the
-stale copy. The scanner now reads only in a cycle with no request compare and
-no update in the write register, so its compare never meets a held update.
-Forwarding therefore feeds request compares only. The bank model asserts that
-a scanner compare never meets a held update, and the RTL checks the same in
-simulation (``a_scan_forward``).
+The scan register comes first, then the write register, then the macro data.
+A held visit is the newer of the two, because it was compared after any
+request update of its bucket that is still held, and a request that changes
+the held bucket drops it.
 
 The aging scanner follows these rules:
 
 * The group's period counter ticks every AGE_PERIOD cycles and sets a due flag
-  in each bank. Ticks while a visit is due merge into one.
-* A visit reads only in a cycle with no request read, no request compare and
-  no update in the write register. It starts only when the previous visit is
-  finished, its read has left the read stage and its evictions have drained
-  (B2).
-* The visit's new bucket is held in the write register, forwarded to reads,
-  and written in the first cycle without a request read.
-* When a request that took the held bucket writes it first, the held write is
-  dropped. Nothing is lost, because every request that reads the bucket after
-  the scanner takes the held bucket through forwarding, so its write already
-  carries the aging change (B3). The visit is then counted one cycle later,
-  and an age tick in that cycle is kept.
-* When a request for another bucket needs the write register first, the visit
-  is cancelled. It makes no events, the pointer does not advance, and the
-  bucket is visited again later.
+  in each bank. Ticks while a visit is due merge into one. A write of
+  AGE_PERIOD restarts the counter and clears the due flags, so a visit that
+  was due under the old period and has not read is dropped.
+* A visit reads in any cycle with no request read and no update waiting, a
+  request's compare cycle included. It starts only when the previous visit
+  has left the compare stage and its evictions have drained (B2). The read
+  clears the due flag, so a tick during the visit asks for the next one.
+* The visit's new bucket is held in the bank's scan register, forwarded to
+  request reads, and written in the first cycle with neither a request read
+  nor a request update. Nothing cancels it.
+* When a request that took the held bucket changes it, the held write is
+  dropped. Nothing is lost, because the request's update carries the aging
+  change (B3). The visit is then counted one cycle later.
 * Evictions (up to 4 a visit) are sent only when the visit is counted. They
   drain one a cycle per group with rotating bank priority, from a registered
   copy of the banks' flags, so one bank gives up at most one eviction every
   other cycle.
-* A visit takes at least 3 cycles (read, compare, write), so a bank makes at
-  most one visit every 3 cycles.
-* A request can delay the next visit by up to 3 cycles (its read, compare and
-  write). We have not proven this bound.
+* A visit that changes its bucket takes at least 3 cycles (read, compare,
+  write), and one that does not takes 2.
+
+Call a bank cycle free when it has neither a request read nor a request
+update write. A due visit reads by the third free cycle of its bank once the
+previous visit's evictions have drained: one free cycle can go to the
+previous visit's compare, one to its write, and the next one reads. The bank
+model checks this bound, which fails with one free cycle fewer, and also when
+the scanner may not read in a request's compare cycle. Each
+request takes at most two cycles of the port (its read and its update), so
+in a bank without requests visits are at most AGE_PERIOD + 3 cycles apart,
+and each request to the bank can delay the next visit by at most 2 cycles.
 
 After a core reset each bank writes zeros to its 256 buckets (the init sweep)
 before it takes a request.
@@ -637,7 +638,7 @@ Clock domain crossings
 ``pclk`` and ``clk`` are asynchronous. The only crossings are in ``rpt_regs``:
 
 * A core-side access uses a four-phase request and acknowledge handshake with
-  a two-flop synchronizer (``rpt_sync``) each way. The APB side holds address,
+  a two-flop synchronizer (``rpt_regs_sync``) each way. The APB side holds address,
   write data and direction in ``pclk`` registers while its request is high.
   The core side captures them under the synchronized request, and read data
   and error come back under the synchronized acknowledge.
@@ -808,6 +809,21 @@ and register read against the model.
        requests a few cycles apart that meet visits which evict, eviction
        bounds
      - pass
+   * - ``+test=aging_load``
+     - A CLOSING entry in every fourth bucket of one bank while the forward
+       port sends a lookup of another flow of that bank every second cycle
+       (AGE_PERIOD = 4), then a close or reopen of it every third cycle
+       (AGE_PERIOD = 8). Every CLOSING entry must be freed within
+       12 x 256 x (AGE_PERIOD + 4) cycles.
+     - pass
+   * - ``+test=aging_off``
+     - AGE_PERIOD = 8 then 0 under a lookup every second cycle of one bucket,
+       with a CLOSING entry in each other bucket of the bank. An entry that
+       hits after the write has completed is never freed, and no more buckets
+       are freed than visits fit before it. Then AGE_PERIOD = 8 then 2000 on a
+       bank without requests, with no visit within 2000 cycles of the write
+       and one soon after.
+     - pass
    * - ``+test=counter_stream``
      - Every event on the even backends (one macro) at one event a cycle, and
        bursts on one counter word in each macro
@@ -822,6 +838,11 @@ and register read against the model.
        core-side accesses with no configuration send due, each with 4 or 5
        wait states
      - pass
+
+The bench runs the tests named in ``+test`` in turn, separated by commas.
+``+test=aging_load`` and ``+test=aging_off`` share one run
+(``+test=aging_load,aging_off``) because the sign-off bench takes at most
+twelve runs.
 
 The runs cover R1 to R9, R11, L1 to L3 and A2 to A5 of the design review,
 and give the activity for R12.
@@ -865,7 +886,7 @@ A mutant that holds the request compare at 1 in the bank's scan-cancel term
 is proved equivalent by the check itself.
 
 ``make model`` runs the Murphi models outside CI (rumur, C compiled with -O2
--mcx16) and fails a model that runs past five minutes:
+-mcx16) and fails a model that runs past twenty minutes:
 
 .. list-table::
    :header-rows: 1
@@ -878,11 +899,23 @@ is proved equivalent by the check itself.
    * - ``bank_pipeline``
      - Issue-register pipeline, 1 bank, 2 buckets of 2 ways, 4 flows, 2
        backends
-     - 284,956
-     - 103 s
+     - 1,318,874
+     - 579 s (4 threads)
    * - ``bank_pipeline`` with a two-cycle issue rule
      - The same bank with the weaker rule, which must fail
      - fails with a lost update
+     - under 300 s
+   * - ``bank_pipeline`` with the visit read due by the second free cycle
+     - Must fail
+     - fails with a late visit read
+     - under 300 s
+   * - ``bank_pipeline`` without scanner reads in a request's compare cycle
+     - Must fail
+     - fails with a late visit read
+     - under 300 s
+   * - ``bank_pipeline`` without forwarding to the scanner compare
+     - Must fail
+     - fails with a stale scanner compare
      - under 300 s
    * - ``ordering``
      - Exact port time, 1 group, 1 bank, Q = 2, input buffer 2, 5-bit stamps
@@ -904,8 +937,10 @@ fails). The variant shows why the issue rule looks three cycles back: with a
 two-cycle rule, an open in bucket 0 issued at cycle 0, a lookup of bucket 1 at
 cycle 2 and a request to bucket 0 at cycle 3 keep the port busy until the
 lookup's compare loads the write register over the open's insert. The bank
-model leaves out the queues, ordering, the init sweep, the eviction drain and
-the age tick. The ordering models
+model also checks that a due visit reads by the third free cycle. Its age tick
+may come in any cycle, and it leaves out the queues, ordering, the init sweep
+and the eviction drain, so the read bound holds once the evictions of the
+previous visit have drained. The ordering models
 check order, the wrap of the stamps, a bounded wait and deadlock.
 
 The models leave out these parts:
@@ -915,13 +950,14 @@ The models leave out these parts:
 * The port credit protocol, the skid register, egress slots, counter-event
   back-pressure, resets, the init sweep and the counter unit are not
   modelled.
-* Aging is a nondeterministic step.
+* Aging is a nondeterministic step in the ordering models.
 
 The ordering counterexamples became bench cases: O2 in the same-cycle cases
-and O1 and O3 in the held-forward cases of ``+test=ordering``. B1 cannot
-occur under the scanner's read rule, which the model's assertion shows.
-``+test=aging`` meets visits with requests a few cycles apart at
-AGE_PERIOD = 1, with ``a_scan_forward`` armed.
+and O1 and O3 in the held-forward cases of ``+test=ordering``. The B1 case
+became the scanner's forwarding from the write register, which the model
+variant without it shows. ``+test=aging`` meets visits with requests a few
+cycles apart at AGE_PERIOD = 1, with ``a_scan_hold`` and ``a_update_lost``
+armed.
 
 The four-state reset simulation, the scan shift simulation and ``signoff``
 with its timing, power, IR drop and the bench on the netlist ran on the

@@ -6,7 +6,8 @@ const
   BACKENDS: 2;
   COUNT_LIMIT: 6;                       -- live entries plus the evictions of an open visit
   ISSUE_WINDOW: 3;                      -- no issue at t after issues at t-1 and at one of t-2 .. t-ISSUE_WINDOW
-  WAIT_LIMIT: 3;                        -- cycles a change may stay unwritten after its compare
+  WAIT_LIMIT: 3;                        -- cycles a request change may stay unwritten after its compare
+  READ_LIMIT: 2;                        -- free cycles a due visit may pass without its read
 
 type
   bucket_index_t: 0..BUCKETS-1;
@@ -16,6 +17,7 @@ type
   count_t: 0..COUNT_LIMIT;
   eviction_count_t: 0..WAYS;
   wait_t: 0..WAIT_LIMIT;
+  free_wait_t: 0..READ_LIMIT;
   entry_state_t: enum {FREE, ACTIVE, IDLE, CLOSING};
   kind_t: enum {LOOKUP, OPEN, CLOSE};
 
@@ -72,19 +74,23 @@ type
     data: bucket_t;
   end;
 
-  -- Stage 8: the write register, shared by request updates and the scanner
+  -- Stage 8: the write register, for request updates
   write_stage_t: record
     request_write: boolean;             -- request update not yet written
-    scan_hold: boolean;                 -- scanner update not yet written
-    hold_compared: boolean;             -- last compare took the held scanner update
     bucket_index: bucket_index_t;
+    data: bucket_t;
+  end;
+
+  -- The scan register, for the visit's update of the bucket at the scan pointer
+  scan_stage_t: record
+    hold: boolean;                      -- update not yet written
+    taken: boolean;                     -- a request changed the held bucket in the last cycle
     data: bucket_t;
   end;
 
   -- Scanner visit compared but not yet counted (the bank's eviction mask)
   visit_t: record
     pending: boolean;
-    seen: boolean;                      -- a request compared the held update
     evictions: array [backend_t] of eviction_count_t;
   end;
 
@@ -93,11 +99,14 @@ var
   issue_stage: issue_stage_t;
   compare_stage: compare_stage_t;
   write_stage: write_stage_t;
+  scan_stage: scan_stage_t;
   result_valid: boolean;                -- request result register, issued three cycles ago
   scan_pointer: bucket_index_t;
+  due: boolean;                         -- an age tick asks for the next visit
   visit: visit_t;
   count: array [backend_t] of count_t;
   write_wait: wait_t;
+  read_wait: free_wait_t;               -- free cycles since the visit fell due, without its read
 
   -- Reference: one table updated atomically in issue order
   reference: array [bucket_index_t] of bucket_t;
@@ -302,35 +311,39 @@ begin
   return 0;
 end;
 
--- Memory under an unwritten update in the write register
+-- Memory under the unwritten updates, the held visit being the newer
 function table_matches(b: bucket_index_t): boolean;
 begin
-  if (write_stage.request_write | write_stage.scan_hold) & write_stage.bucket_index = b then
+  if scan_stage.hold & scan_pointer = b then
+    return same_bucket(scan_stage.data, reference[b]);
+  endif;
+  if write_stage.request_write & write_stage.bucket_index = b then
     return same_bucket(write_stage.data, reference[b]);
   endif;
   return same_bucket(memory[b], reference[b]);
 end;
 
 -- ONE CLOCK CYCLE
--- The group's issue decision is registered into stage 6 at the end of the cycle.
-procedure clock(issue: boolean; issue_bucket: bucket_index_t; request: request_t; scan_wanted: boolean);
+-- The group's issue decision is registered into stage 6 at the end of the cycle, and an age tick
+-- sets the due flag.
+procedure clock(issue: boolean; issue_bucket: bucket_index_t; request: request_t; tick: boolean);
 var
   reading: boolean;
   compare_request: boolean;
   compare_scan: boolean;
-  held: boolean;
-  pending_match: boolean;
+  write_match: boolean;
+  scan_match: boolean;
   scan_read: boolean;
   request_write_now: boolean;
-  hold_write: boolean;
-  written: boolean;
+  scan_write: boolean;
+  free: boolean;
   request_changes: boolean;
   scan_change: boolean;
   request_keep: boolean;
-  scan_superseded: boolean;
   scan_commit: boolean;
-  scan_cancel: boolean;
+  took_visit: boolean;
   carried: boolean;
+  scan_index: bucket_index_t;
   index: bucket_index_t;
   base: bucket_t;
   decision: decision_t;
@@ -338,45 +351,48 @@ var
   next_issue: issue_stage_t;
   next_compare: compare_stage_t;
   next_write: write_stage_t;
+  next_scan: scan_stage_t;
 begin
   reading := issue_stage.valid;
   compare_request := compare_stage.valid & !compare_stage.scanner;
   compare_scan := compare_stage.valid & compare_stage.scanner;
-  held := write_stage.request_write | write_stage.scan_hold;
-  pending_match := held & compare_stage.valid & write_stage.bucket_index = compare_stage.bucket_index;
-  assert !(write_stage.request_write & write_stage.scan_hold) "request and scanner updates held together";
+  write_match := write_stage.request_write & compare_stage.valid & write_stage.bucket_index = compare_stage.bucket_index;
+  scan_index := scan_pointer;
+  scan_match := scan_stage.hold & compare_stage.valid & scan_index = compare_stage.bucket_index;
+  free := !reading & !write_stage.request_write;
 
-  -- Port schedule: a request read wins, then a held update, then the scanner
-  scan_read := scan_wanted & !held & !compare_stage.valid & !reading;
+  -- Port schedule: a request read, then a request update, then the held visit, then the scanner
+  scan_read := due & !scan_stage.hold & !compare_scan & !visit.pending & free;
   request_write_now := write_stage.request_write & !reading;
-  hold_write := write_stage.scan_hold & !reading;
-  written := request_write_now | hold_write;
+  scan_write := scan_stage.hold & free;
 
-  assert !(write_stage.request_write & reading & (compare_scan | (compare_request & !pending_match)))
-    "request update lost";
+  assert !(write_stage.request_write & reading & compare_request & !write_match) "request update lost";
+  assert !(compare_scan & scan_stage.hold) "scanner compare with its last update unwritten";
 
-  -- Compare with forwarding from the write register
+  -- Compare with forwarding from the scan register, then the write register
   next_write := write_stage;
+  next_scan := scan_stage;
   request_changes := false;
   scan_change := false;
+  took_visit := false;
   if compare_stage.valid then
     index := compare_stage.bucket_index;
-    assert !(compare_scan & pending_match) "scanner compare met a held update";
-    if compare_request & pending_match then
+    if compare_request & scan_match then
+      base := scan_stage.data;
+      took_visit := true;
+    elsif write_match then
       base := write_stage.data;
     else
       base := compare_stage.data;
     endif;
-    next_write.bucket_index := index;
 
     if compare_scan then
       assert same_bucket(base, reference[index]) "scanner compared a stale bucket";
       assert !visit.pending "scanner visit while the last one is open";
-      next_write.data := age_bucket(base);
-      scan_change := !same_bucket(next_write.data, base);
-      reference[index] := next_write.data;
+      next_scan.data := age_bucket(base);
+      scan_change := !same_bucket(next_scan.data, base);
+      reference[index] := next_scan.data;
       visit.pending := true;
-      visit.seen := false;
       for backend: backend_t do
         visit.evictions[backend] := 0;
       endfor;
@@ -394,30 +410,25 @@ begin
       assert same_bucket(decision.bucket, expected.bucket) "new bucket differs from reference";
       apply_event(count, decision.count_event);
       reference[index] := expected.bucket;
+      next_write.bucket_index := index;
       next_write.data := decision.bucket;
       request_changes := decision.write;
-      if write_stage.scan_hold & pending_match then
-        visit.seen := true;
-      endif;
     endif;
   endif;
 
-  -- Write register control
-  request_keep := write_stage.request_write & reading & !compare_scan & (!compare_request | pending_match);
-  scan_superseded := write_stage.hold_compared & write_stage.request_write;
-  scan_commit := (compare_scan & !scan_change) | hold_write | scan_superseded;
-  scan_cancel := write_stage.scan_hold & !hold_write & compare_request & !pending_match;
+  -- Register control
+  request_keep := write_stage.request_write & reading & (!compare_request | write_match);
+  scan_commit := (compare_scan & !scan_change) | scan_write | scan_stage.taken;
 
   next_write.request_write := request_changes | request_keep;
-  next_write.hold_compared := write_stage.scan_hold & !hold_write & compare_request & pending_match;
+  next_scan.taken := scan_stage.hold & !scan_write & took_visit & request_changes;
   if compare_scan then
-    next_write.scan_hold := scan_change;
+    next_scan.hold := scan_change;
   else
-    next_write.scan_hold := write_stage.scan_hold & !hold_write & (!compare_request | (pending_match & !request_changes));
+    next_scan.hold := scan_stage.hold & !scan_write & !(took_visit & request_changes);
   endif;
 
-  -- Visit counted, or cancelled and made again
-  assert !(scan_commit & scan_cancel) "scanner visit counted and cancelled";
+  -- Visit counted
   if scan_commit then
     assert visit.pending "scanner visit counted twice";
     for backend: backend_t do
@@ -430,15 +441,11 @@ begin
     endfor;
     visit := empty_visit();
     scan_pointer := (scan_pointer + 1) % BUCKETS;
-  elsif scan_cancel then
-    assert !visit.seen "scanner visit cancelled after a request took it";
-    reference[write_stage.bucket_index] := memory[write_stage.bucket_index];
-    visit := empty_visit();
   endif;
 
-  -- Update wait: age of the oldest unwritten change in the write register
-  carried := held & !written & !(compare_stage.valid & !pending_match);
-  if next_write.request_write | next_write.scan_hold then
+  -- Update wait: age of the oldest unwritten request change in the write register
+  carried := write_stage.request_write & !request_write_now & !(compare_request & !write_match);
+  if next_write.request_write then
     if carried then
       assert write_wait < WAIT_LIMIT "update held too long";
       write_wait := write_wait + 1;
@@ -448,6 +455,15 @@ begin
   else
     write_wait := 0;
   endif;
+
+  -- Read wait: free cycles that a due visit has waited for its read
+  if scan_read | !due then
+    read_wait := 0;
+  elsif free then
+    assert read_wait < READ_LIMIT "visit waited too long for its read";
+    read_wait := read_wait + 1;
+  endif;
+  due := tick | (due & !scan_read);
 
   undefine next_compare;
   next_compare.valid := false;
@@ -459,19 +475,25 @@ begin
   elsif scan_read then
     next_compare.valid := true;
     next_compare.scanner := true;
-    next_compare.bucket_index := scan_pointer;
-    next_compare.data := memory[scan_pointer];
+    next_compare.bucket_index := scan_index;
+    next_compare.data := memory[scan_index];
   endif;
 
   -- Macro port: one read or one write a cycle
-  assert !(written & (reading | scan_read)) "read and write in one cycle";
-  if written then
+  assert !((request_write_now | scan_write) & (reading | scan_read)) "read and write in one cycle";
+  assert !(request_write_now & scan_write) "two writes in one cycle";
+  if request_write_now then
     memory[write_stage.bucket_index] := write_stage.data;
+  elsif scan_write then
+    memory[scan_index] := scan_stage.data;
   endif;
 
-  if !(next_write.request_write | next_write.scan_hold) then
+  if !next_write.request_write then
     undefine next_write.bucket_index;
     undefine next_write.data;
+  endif;
+  if !next_scan.hold then
+    undefine next_scan.data;
   endif;
 
   undefine next_issue;
@@ -484,6 +506,7 @@ begin
   issue_stage := next_issue;
   compare_stage := next_compare;
   write_stage := next_write;
+  scan_stage := next_scan;
 end;
 
 -- ISSUE RULE
@@ -507,27 +530,22 @@ begin
   return kind = LOOKUP & flow = 0 & backend = 0;
 end;
 
-function scanner_may_read(): boolean;
-begin
-  return !(write_stage.request_write | write_stage.scan_hold | compare_stage.valid | issue_stage.valid);
-end;
-
-ruleset bucket: bucket_index_t; kind: kind_t; flow: flow_t; backend: backend_t; scan_wanted: boolean do
+ruleset bucket: bucket_index_t; kind: kind_t; flow: flow_t; backend: backend_t; tick: boolean do
   rule "issue"
-    !issue_blocked() & compare_uses(kind, flow, backend) & (!scan_wanted | scanner_may_read())
+    !issue_blocked() & compare_uses(kind, flow, backend)
   ==>
   var request: request_t;
   begin
     request.kind := kind;
     request.flow := flow;
     request.backend := backend;
-    clock(true, bucket, request, scan_wanted);
+    clock(true, bucket, request, tick);
   end;
 end;
 
-ruleset kind: kind_t; flow: flow_t; backend: backend_t; scan_wanted: boolean do
+ruleset kind: kind_t; flow: flow_t; backend: backend_t; tick: boolean do
   rule "no issue"
-    compare_uses(kind, flow, backend) & (!scan_wanted | scanner_may_read())
+    compare_uses(kind, flow, backend)
   ==>
   var request: request_t;
   var bucket: bucket_index_t;
@@ -536,7 +554,7 @@ ruleset kind: kind_t; flow: flow_t; backend: backend_t; scan_wanted: boolean do
     request.flow := flow;
     request.backend := backend;
     undefine bucket;
-    clock(false, bucket, request, scan_wanted);
+    clock(false, bucket, request, tick);
   end;
 end;
 
@@ -554,10 +572,13 @@ begin
   compare_stage.valid := false;
   undefine write_stage;
   write_stage.request_write := false;
-  write_stage.scan_hold := false;
-  write_stage.hold_compared := false;
+  undefine scan_stage;
+  scan_stage.hold := false;
+  scan_stage.taken := false;
   result_valid := false;
   scan_pointer := 0;
+  due := false;
+  read_wait := 0;
   visit := empty_visit();
   for b: backend_t do
     count[b] := 0;
@@ -586,4 +607,4 @@ invariant "one entry per flow"
   end;
 
 liveness "update written"
-  !(write_stage.request_write | write_stage.scan_hold);
+  !(write_stage.request_write | scan_stage.hold);

@@ -3,7 +3,7 @@ set -u
 
 model_dir=$(cd "$(dirname "$0")" && pwd)
 build_dir=${MODEL_BUILD_DIR:-$model_dir/../build/model}
-time_limit=300
+time_limit=1200
 mkdir -p "$build_dir"
 
 # Generate, compile and check one model; fail on an error, a timeout or a missing summary.
@@ -12,7 +12,7 @@ check() {
   local source=$2
   local log=$build_dir/$name.log
 
-  rumur --threads 2 --value-type int32_t --output "$build_dir/$name.c" "$source" || return 1
+  rumur --threads 4 --value-type int32_t --output "$build_dir/$name.c" "$source" || return 1
   cc -O2 -mcx16 -o "$build_dir/$name" "$build_dir/$name.c" -lpthread || return 1
 
   local start=$SECONDS
@@ -58,6 +58,21 @@ check bank_pipeline "$model_dir/bank_pipeline.m" || failures=$((failures + 1))
 sed -e 's/^  ISSUE_WINDOW: .*/  ISSUE_WINDOW: 2;/' \
     "$model_dir/bank_pipeline.m" > "$build_dir/bank_pipeline_window2.m"
 check_fails bank_pipeline_window2 "$build_dir/bank_pipeline_window2.m" "request update lost" || failures=$((failures + 1))
+
+# The read bound is tight: a due visit can pass two free cycles
+sed -e 's/^  READ_LIMIT: .*/  READ_LIMIT: 1;/' \
+    "$model_dir/bank_pipeline.m" > "$build_dir/bank_pipeline_read1.m"
+check_fails bank_pipeline_read1 "$build_dir/bank_pipeline_read1.m" "visit waited too long for its read" || failures=$((failures + 1))
+
+# No scanner read in a request's compare cycle: a request every second cycle starves the scanner
+sed -e 's/^  scan_read := due & /  scan_read := due \& !compare_request \& /' \
+    "$model_dir/bank_pipeline.m" > "$build_dir/bank_pipeline_compare_rule.m"
+check_fails bank_pipeline_compare_rule "$build_dir/bank_pipeline_compare_rule.m" "visit waited too long for its read" || failures=$((failures + 1))
+
+# No forwarding to the scanner compare: it ages a bucket without the update of the request before it
+sed -e 's/^    elsif write_match then/    elsif write_match \& compare_request then/' \
+    "$model_dir/bank_pipeline.m" > "$build_dir/bank_pipeline_scan_forward.m"
+check_fails bank_pipeline_scan_forward "$build_dir/bank_pipeline_scan_forward.m" "scanner compared a stale bucket" || failures=$((failures + 1))
 
 # Exact port time at one bank: order, wrap of the stamps, bounded wait
 check ordering "$model_dir/ordering.m" || failures=$((failures + 1))

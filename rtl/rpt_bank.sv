@@ -31,6 +31,7 @@ module rpt_bank
 
   // AGING
   input  logic age_tick,
+  input  logic age_restart,                       // new AGE_PERIOD, drops a due visit
   output logic evict_valid,
   output logic [BACKEND_BITS-1:0] evict_backend,
   input  logic evict_take
@@ -64,11 +65,11 @@ module rpt_bank
   logic sweeping;
   logic [BUCKET_BITS-1:0] pointer;                // sweep and scanner position
   logic due;                                      // scanner may visit the bucket at pointer
-  logic last_tick;                                // age tick of the last cycle
   logic request_write;                            // write register holds a request update, not yet written
-  logic scan_hold;                                // write register holds a scanner update, not yet written
-  logic hold_compared;                            // last compare read the held scanner update
+  logic scan_hold;                                // scan register holds the visit's update, not yet written
+  logic scan_taken;                               // a request changed the held bucket in the last cycle
   bucket_t write_bucket;
+  bucket_t scan_bucket;
   logic [BUCKET_BITS-1:0] write_address;
   logic compare_fwd;
   logic compare_ret;
@@ -77,29 +78,27 @@ module rpt_bank
   logic [BUCKET_BITS-1:0] compare_address;
   logic [WAYS-1:0] evict_mask;
   logic evict_committed;
-  logic [WAYS-1:0][BACKEND_BITS-1:0] evict_backends;
 
   // PORT SCHEDULE
   logic scan_read;
   logic request_write_now;
-  logic hold_write;
+  logic scan_write;
   logic access;
   logic write;
-  logic [BUCKET_BITS-1:0] idle_address;
   logic [BUCKET_BITS-1:0] address;
+  bucket_t write_data;
   bucket_t read_data;
 
-  // A request read always wins, so a request update, the scanner and its held write only take cycles
-  // without one. The scanner reads only when its compare cannot meet a request update.
-  assign scan_read = due & !sweeping & !request_write & !scan_hold & !compare_request & !compare_scan
-                   & (evict_mask == '0) & !issue;
+  // A request read wins the port, then a request update, then the visit's update. The scanner reads in
+  // every other cycle, a request's compare cycle included, so a request load never starves it.
+  assign scan_read = due & !sweeping & !request_write & !scan_hold & !compare_scan & (evict_mask == '0) & !issue;
   assign request_write_now = request_write & !issue;
-  assign hold_write = scan_hold & !issue;
-  assign write = sweeping | request_write_now | hold_write;
+  assign scan_write = scan_hold & !request_write & !issue;
+  assign write = sweeping | request_write_now | scan_write;
   assign access = issue | write | scan_read;
 
-  assign idle_address = (request_write | scan_hold) ? write_address : pointer;
-  assign address = issue ? issue_bucket : idle_address;
+  assign address = issue ? issue_bucket : request_write ? write_address : pointer;
+  assign write_data = (scan_hold & !request_write) ? scan_bucket : write_bucket;
 
   rpt_bank_ram u_sram (
     .clk(clk),
@@ -107,7 +106,7 @@ module rpt_bank
     .access(access),
     .write(write),
     .address(address),
-    .write_data(write_bucket),
+    .write_data(write_data),
     .read_data(read_data)
   );
 
@@ -128,24 +127,30 @@ module rpt_bank
   end
 
   // FORWARDING
-  logic pending_match;
-  logic forward;
+  logic write_match;
+  logic scan_match;
+  logic compare_any;
   logic use_write;
+  logic use_scan;
   logic use_read;
   bucket_t bucket;
 
   assign compare_request = compare_fwd | compare_ret;
-  assign pending_match = (request_write | scan_hold) & (write_address == compare_address);
+  assign compare_any = compare_request | compare_scan;
+  assign write_match = request_write & (write_address == compare_address);
+  assign scan_match = scan_hold & (pointer == compare_address);
 
-  // Only a request compare can meet a held update. The scanner reads in no cycle that leaves one for
-  // its compare, so a scanner compare always takes the macro output.
-  // With no compare the write register feeds itself, which keeps a held scanner update. The sweep
-  // selects neither source, so the write register clears and every sweep write stores zero. This
-  // needs two reset cycles before the first sweep write, which the reset synchronizer gives.
-  assign forward = (compare_request & pending_match) | !(compare_request | compare_scan);
-  assign use_write = forward & !sweeping;
-  assign use_read = !forward & !sweeping;
-  assign bucket = ({$bits(bucket_t){use_write}} & write_bucket) | ({$bits(bucket_t){use_read}} & read_data);
+  // A held visit is newer than a request update of the same bucket, because it was compared after
+  // that update and a request that changes the held bucket drops it. The scanner compare can meet a
+  // request update of the bucket that it read in the request's compare cycle.
+  // With no compare the write register feeds itself. The sweep selects no source, so the write
+  // register clears and every sweep write stores zero. This needs two reset cycles before the first
+  // sweep write, which the reset synchronizer gives.
+  assign use_scan = compare_request & scan_match & !sweeping;
+  assign use_write = !use_scan & (write_match | !compare_any) & !sweeping;
+  assign use_read = !use_scan & !write_match & compare_any & !sweeping;
+  assign bucket = ({$bits(bucket_t){use_write}} & write_bucket) | ({$bits(bucket_t){use_scan}} & scan_bucket)
+                | ({$bits(bucket_t){use_read}} & read_data);
 
   // REQUEST IN COMPARE
   logic [SIGNATURE_BITS-1:0] signature;
@@ -168,13 +173,16 @@ module rpt_bank
   // the path from the macro output.
   logic [WAYS-1:0] read_match;
   logic [WAYS-1:0] held_match;
+  logic [WAYS-1:0] visit_match;
 
   for (genvar w = 0; w < WAYS; w++) begin : gen_way
     assign occupied[w] = bucket[w].state != STATE_FREE;
     assign idle_way[w] = bucket[w].state == STATE_IDLE;
     assign read_match[w] = (read_data[w].state != STATE_FREE) & (read_data[w].signature == signature);
     assign held_match[w] = (write_bucket[w].state != STATE_FREE) & (write_bucket[w].signature == signature);
-    assign match[w] = compare_request & ((use_read & read_match[w]) | (use_write & held_match[w]));
+    assign visit_match[w] = (scan_bucket[w].state != STATE_FREE) & (scan_bucket[w].signature == signature);
+    assign match[w] = compare_request & ((use_read & read_match[w]) | (use_write & held_match[w])
+                    | (use_scan & visit_match[w]));
   end
 
   always_comb begin
@@ -260,12 +268,36 @@ module rpt_bank
     assign next_bucket[w] = entry;
   end
 
-  always_ff @(posedge clk) begin
+  // WRITE AND SCAN REGISTERS
+  // The write register keeps its update through a scanner compare, and the scan register loads only
+  // in one.
+  logic write_clk;
+  logic scan_clk;
+
+  rpt_clock_gate u_write_gate (
+    .clk(clk),
+    .enable(!compare_scan),
+    .test_en(test_en),
+    .gated_clk(write_clk)
+  );
+
+  rpt_clock_gate u_scan_gate (
+    .clk(clk),
+    .enable(compare_scan),
+    .test_en(test_en),
+    .gated_clk(scan_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     write_bucket <= next_bucket;
   end
 
+  always_ff @(posedge scan_clk) begin
+    scan_bucket <= next_bucket;
+  end
+
   always_ff @(posedge clk) begin
-    if (compare_request | compare_scan)
+    if (compare_request)
       write_address <= compare_address;
   end
 
@@ -275,52 +307,45 @@ module rpt_bank
   // every compare of another bucket away until it is written.
   logic request_keep;
 
-  assign request_keep = request_write & issue & !compare_scan & (!compare_request | pending_match);
+  assign request_keep = request_write & issue & (!compare_request | write_match);
 
   // SCANNER VISIT
-  // A held update is dropped when a request writes its bucket first, because that write carries the
-  // forwarded update. The visit is then counted in the cycle of the request write, which keeps the
-  // compare result off the scanner position. A request to another bucket takes the write register and
-  // cancels the visit, which is then made again.
+  // A held visit is dropped when a request that took it changes the bucket, because the request's
+  // update carries the visit. The visit is then counted one cycle later, which keeps the compare
+  // result off the scanner position.
   logic scan_commit;
-  logic scan_cancel;
-  logic scan_superseded;
 
-  assign scan_superseded = hold_compared & request_write;
-  assign scan_commit = (compare_scan & !scan_change) | hold_write | scan_superseded;
-  assign scan_cancel = scan_hold & !hold_write & compare_request & !pending_match;
+  assign scan_commit = (compare_scan & !scan_change) | scan_write | scan_taken;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_write <= 1'b0;
       scan_hold <= 1'b0;
-      hold_compared <= 1'b0;
+      scan_taken <= 1'b0;
     end else begin
       request_write <= request_changes | request_keep;
-      hold_compared <= scan_hold & !hold_write & compare_request & pending_match;
+      scan_taken <= scan_hold & !scan_write & use_scan & request_changes;
       if (compare_scan)
         scan_hold <= scan_change;
       else
-        scan_hold <= scan_hold & !hold_write & (!compare_request | (pending_match & !request_changes));
+        scan_hold <= scan_hold & !scan_write & !(use_scan & request_changes);
     end
   end
 
   // INIT SWEEP AND SCAN POSITION
-  // A superseded visit is counted one cycle late, so a tick in the cycle before still counts for the
-  // next visit.
+  // The scanner read takes the due visit, so a tick during the visit counts for the next one. A new
+  // period drops a visit that was due under the old one.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sweeping <= 1'b1;
       pointer <= '0;
       due <= 1'b0;
-      last_tick <= 1'b0;
     end else begin
       if (&pointer)
         sweeping <= 1'b0;
       if (sweeping | scan_commit)
         pointer <= pointer + 1'b1;
-      due <= age_tick | (due & !scan_commit) | (scan_superseded & last_tick);
-      last_tick <= age_tick;
+      due <= !age_restart & (age_tick | (due & !scan_read));
     end
   end
 
@@ -333,7 +358,7 @@ module rpt_bank
   always_comb begin
     evict_backend = '0;
     for (int w = 0; w < WAYS; w++)
-      evict_backend = evict_backend | ({BACKEND_BITS{evict_lowest[w]}} & evict_backends[w]);
+      evict_backend = evict_backend | ({BACKEND_BITS{evict_lowest[w]}} & scan_bucket[w].backend);
   end
 
   always_ff @(posedge clk) begin
@@ -343,29 +368,12 @@ module rpt_bank
     end else begin
       if (compare_scan)
         evict_mask <= idle_way;
-      else if (scan_cancel)
-        evict_mask <= '0;
       else if (evict_take)
         evict_mask <= evict_mask & ~evict_lowest;
       if (compare_scan)
         evict_committed <= 1'b0;
       else if (scan_commit)
         evict_committed <= 1'b1;
-    end
-  end
-
-  logic evict_clk;
-
-  rpt_clock_gate u_evict_gate (
-    .clk(clk),
-    .enable(compare_scan),
-    .test_en(test_en),
-    .gated_clk(evict_clk)
-  );
-
-  for (genvar w = 0; w < WAYS; w++) begin : gen_evict
-    always_ff @(posedge evict_clk) begin
-      evict_backends[w] <= bucket[w].backend;
     end
   end
 
@@ -398,10 +406,10 @@ module rpt_bank
         else $error("request read during the init sweep");
       a_single_issue: assert (!(fwd_issue && ret_issue))
         else $error("both directions issued in one cycle");
-      a_update_lost: assert (!(request_write && issue && (compare_scan || (compare_request && !pending_match))))
+      a_update_lost: assert (!(request_write && issue && compare_request && !write_match))
         else $error("request update replaced before it was written");
-      a_scan_forward: assert (!(compare_scan && pending_match))
-        else $error("scanner compare met a held update");
+      a_scan_hold: assert (!(compare_scan && scan_hold))
+        else $error("scanner compare with its last update unwritten");
     end
   end
 `endif

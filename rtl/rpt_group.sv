@@ -9,6 +9,7 @@ module rpt_group
   input  logic rst_n,
   input  logic test_en,
   input  logic [31:0] age_period,
+  input  logic age_restart,                       // AGE_PERIOD written
 
   // REQUESTS FROM THE STATIONS
   input  logic fwd_request_valid,
@@ -408,6 +409,7 @@ module rpt_group
       .result_backend(bank_backend[b]),
       .result_event(bank_event[b]),
       .age_tick(age_tick),
+      .age_restart(age_restart),
       .evict_valid(evict_valid[b]),
       .evict_backend(evict_backend[b]),
       .evict_take(evict_take[b])
@@ -438,10 +440,11 @@ module rpt_group
   assign ret_result_valid = |bank_ret_valid;
 
   // AGING PERIOD
+  // A write of AGE_PERIOD restarts the count, and the banks drop a visit that is due but has not read.
   logic [31:0] age_elapsed;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || age_period == '0) begin
+    if (!rst_n || age_period == '0 || age_restart) begin
       age_elapsed <= '0;
       age_tick <= 1'b0;
     end else if (age_elapsed >= age_period - 1'b1) begin

@@ -21,6 +21,7 @@ module rpt_regs
   input  logic config_request,
   output logic config_done,
   output logic [31:0] age_period,
+  output logic age_written,
 
   input  logic stat_fwd_lookup,
   input  logic stat_fwd_hit,
@@ -129,6 +130,7 @@ module rpt_regs
     .config_request(config_request),
     .config_done(config_done),
     .age_period(age_period),
+    .age_written(age_written),
     .stat_fwd_lookup(stat_fwd_lookup),
     .stat_fwd_hit(stat_fwd_hit),
     .stat_fwd_insert(stat_fwd_insert),

@@ -21,6 +21,7 @@ module rpt_regs_core
   input  logic config_request,
   output logic config_done,
   output logic [31:0] age_period,
+  output logic age_written,
 
   // STATISTIC EVENTS
   input  logic stat_fwd_lookup,
@@ -79,6 +80,13 @@ module rpt_regs_core
       if (request_config && config_request)
         config_done <= 1'b1;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      age_written <= 1'b0;
+    else
+      age_written <= take && request_write && !refuse;
   end
 
   // STATISTICS

@@ -86,6 +86,7 @@ module rpt_tracker
   logic clear_sent;
   logic core_enable;
   logic [31:0] age_period;
+  logic age_written;
 
   rpt_init u_init (
     .clk(clk),
@@ -140,6 +141,7 @@ module rpt_tracker
     .config_request(config_request),
     .config_done(config_done),
     .age_period(age_period),
+    .age_written(age_written),
     .stat_fwd_lookup(fwd_stats_west[4]),
     .stat_fwd_hit(fwd_stats_west[3]),
     .stat_fwd_insert(fwd_stats_west[2]),
@@ -224,6 +226,7 @@ module rpt_tracker
     logic [TIME_BITS-1:0] fwd_station_watermark;
     logic [TIME_BITS-1:0] ret_station_watermark;
     logic [31:0] group_age_period;
+    logic group_age_restart;
     logic fwd_credit;
     logic ret_credit;
     logic group_event_valid;
@@ -255,11 +258,11 @@ module rpt_tracker
     rpt_pipe #(.WIDTH(TIME_BITS)) u_fwd_mark (.clk(clk), .rst_n(rst_group_n), .in_data(fwd_watermark), .out_data(fwd_station_watermark));
     rpt_pipe #(.WIDTH(TIME_BITS)) u_ret_mark (.clk(clk), .rst_n(rst_group_n), .in_data(ret_watermark), .out_data(ret_station_watermark));
 
-    rpt_pipe #(.WIDTH(32), .STAGES(2), .RESET_VALUE(AGE_PERIOD_RESET)) u_age_pipe (
+    rpt_pipe #(.WIDTH(33), .STAGES(2), .RESET_VALUE({1'b0, AGE_PERIOD_RESET})) u_age_pipe (
       .clk(clk),
       .rst_n(rst_group_n),
-      .in_data(age_period),
-      .out_data(group_age_period)
+      .in_data({age_written, age_period}),
+      .out_data({group_age_restart, group_age_period})
     );
 
     rpt_group #(
@@ -270,6 +273,7 @@ module rpt_tracker
       .rst_n(rst_group_n),
       .test_en(scan_en),
       .age_period(group_age_period),
+      .age_restart(group_age_restart),
       .fwd_request_valid(fwd_station_valid),
       .fwd_request(fwd_station_request),
       .ret_request_valid(ret_station_valid),

@@ -70,6 +70,8 @@ module rpt_tracker_tb;
   } traffic_mode_t;
 
   string test_name;
+  string tests [$];
+  int name_start;
   longint cycle;
   longint watchdog_cycles;
   bit judging;
@@ -124,6 +126,12 @@ module rpt_tracker_tb;
   bit return_idle;
   localparam int VIPS = 8;
   logic [31:0] vip_address [VIPS];
+
+  // forward load at a fixed spacing
+  bit load_on;
+  int load_spacing;
+  logic [127:0] load_pattern [$];
+  logic [127:0] load_inserts [$];                // sent in the next slots instead of the pattern
 
   // CLOCK GENERATION
   initial begin
@@ -208,6 +216,36 @@ module rpt_tracker_tb;
       flow = random_flow();
     while (flow_slot(flow) / 256 != bank);
     return flow;
+  endfunction
+
+  // One flow for every bucket of a bank. The hash bits of the bucket and bank are a linear map of
+  // rank 12 from the client port, so a sweep of the port reaches every bucket.
+  function automatic void bank_flows(input int bank, output flow_t flows [BUCKETS]);
+    flow_t flow;
+    bit found [BUCKETS];
+    int left;
+    int slot;
+    flow = random_flow();
+    left = BUCKETS;
+    for (int port = 0; port < 65536 && left != 0; port++) begin
+      flow.client_port = 16'(port);
+      slot = flow_slot(flow);
+      if (slot / BUCKETS == bank && !found[slot % BUCKETS]) begin
+        found[slot % BUCKETS] = 1'b1;
+        flows[slot % BUCKETS] = flow;
+        flows[slot % BUCKETS].backend = pick_backend();
+        left--;
+      end
+    end
+    if (left != 0)
+      fail($sformatf("bench error: no flow for %0d buckets of bank %0d", left, bank));
+  endfunction
+
+  // The model drops a flow when a lookup misses it, so this tells whether the last lookup hit.
+  function automatic bit model_holds(input flow_t flow);
+    logic [31:0] hash;
+    hash = flow_hash(flow_key(forward_descriptor(flow, 4'b0)));
+    return model.find_way(hash_bank(hash) * BUCKETS + hash_bucket(hash), hash_signature(hash)) >= 0;
   endfunction
 
   function automatic flow_t new_flow();
@@ -453,6 +491,36 @@ module rpt_tracker_tb;
     live_limit = limit;
     traffic_mode = MODE_MIXED;
   endfunction
+
+  // Offers are queued a few cycles ahead of their slot, so the spacing holds exactly.
+  task automatic run_load();
+    longint slot;
+    int step;
+    slot = cycle + 4;
+    step = 0;
+    while (load_on) begin
+      if (slot <= cycle + 4) begin
+        if (load_inserts.size() != 0)
+          offer(0, load_inserts.pop_front(), slot);
+        else begin
+          offer(0, load_pattern[step % load_pattern.size()], slot);
+          step++;
+        end
+        slot += load_spacing;
+      end
+      else
+        @(negedge clk);
+    end
+  endtask
+
+  task automatic start_load(input int spacing);
+    load_spacing = spacing;
+    load_inserts.delete();
+    load_on = 1'b1;
+    fork
+      run_load();
+    join_none
+  endtask
 
   // UPSTREAM MODEL
   // The upstream is registered: it acts on ready and credit one cycle after they appear.
@@ -922,7 +990,7 @@ module rpt_tracker_tb;
   // TESTS
   task automatic test_workload();
     longint measured;
-    watchdog_cycles = 60000;
+    watchdog_cycles = cycle + 60000;
     program_age_period(16);
     mixed_traffic(45, 0, 5, 5, 4000);
     wait_cycles(1500);
@@ -947,7 +1015,6 @@ module rpt_tracker_tb;
     if (measured + window_blocked + window_idle != 2 * window_cycles)
       fail("bench error: the port cycles of the window do not add up");
     $display("FIGURE glookups_per_s %.4f", real'(measured) / (real'(window_cycles) * period_ns));
-    finish_run();
   endtask
 
   task automatic send_alone(input int direction, input logic [127:0] descriptor);
@@ -959,7 +1026,7 @@ module rpt_tracker_tb;
   task automatic test_latency();
     flow_t flow;
     longint largest;
-    watchdog_cycles = 20000;
+    watchdog_cycles = cycle + 20000;
     program_age_period(1);
     for (int bank = 0; bank < BANKS; bank++) begin
       flow = flow_in_bank(bank);
@@ -982,7 +1049,6 @@ module rpt_tracker_tb;
           largest = model.largest_latency[direction][bank];
       end
     $display("FIGURE uncontended_latency_cycles %0d", largest);
-    finish_run();
   endtask
 
   // A forward open waits at its ingress, because its group's forward queue is full of writes to
@@ -1026,7 +1092,7 @@ module rpt_tracker_tb;
     flow_t other;
     int slot;
     longint now;
-    watchdog_cycles = 40000;
+    watchdog_cycles = cycle + 40000;
     check_register_map();
     program_age_period(0);
     slot = $urandom % 4096;
@@ -1162,12 +1228,11 @@ module rpt_tracker_tb;
       gap_percent[0] = 0;
       gap_percent[1] = 0;
     end
-    finish_run();
   endtask
 
   // Forward traffic alone after reset, then return traffic alone
   task automatic test_forward_only();
-    watchdog_cycles = 20000;
+    watchdog_cycles = cycle + 20000;
     return_idle = 1'b1;
     mixed_traffic(100, 0, 0, 0, 400);
     wait_cycles(400);
@@ -1180,14 +1245,13 @@ module rpt_tracker_tb;
     wait_cycles(1000);
     stop_traffic();
     forward_idle = 1'b0;
-    finish_run();
   endtask
 
   task automatic test_core_reset();
     logic [31:0] data;
     bit slave_error;
     int slot;
-    watchdog_cycles = 40000;
+    watchdog_cycles = cycle + 40000;
     expect_write(ADDRESS_SCRATCH, 32'h0bad_cafe, 1'b0);
     program_age_period(3);
     mixed_traffic(30, 5, 12, 12, 2000);
@@ -1252,13 +1316,12 @@ module rpt_tracker_tb;
     if (model.flows_in_table() != 0)
       fail($sformatf("%0d flows still in the table after aging at period 3", model.flows_in_table()));
     model.strict_aging = 1'b0;
-    finish_run();
   endtask
 
   task automatic test_apb_reset();
     logic [31:0] data;
     bit slave_error;
-    watchdog_cycles = 30000;
+    watchdog_cycles = cycle + 30000;
     expect_write(ADDRESS_SCRATCH, 32'h600d_f00d, 1'b0);
     mixed_traffic(30, 5, 12, 12, 300);
     wait_cycles(600);
@@ -1290,7 +1353,6 @@ module rpt_tracker_tb;
     stop_traffic();
     model.collect_all();
     probe_flows();
-    finish_run();
   endtask
 
   // APB accesses caught by a core reset
@@ -1299,7 +1361,7 @@ module rpt_tracker_tb;
     logic [31:0] expected;
     bit slave_error;
     bit done;
-    watchdog_cycles = 40000;
+    watchdog_cycles = cycle + 40000;
     program_age_period(0);
     mixed_traffic(30, 5, 10, 10, 500);
     wait_cycles(600);
@@ -1387,7 +1449,6 @@ module rpt_tracker_tb;
     expect_read(ADDRESS_AGE_PERIOD, 32'd2, 1'b0);
     mixed_traffic(30, 5, 10, 10, 500);
     wait_cycles(1500);
-    finish_run();
   endtask
 
   // Start-up after core resets released at drifting pclk phases, then core-side accesses with no
@@ -1402,7 +1463,7 @@ module rpt_tracker_tb;
     int fewest;
     int most;
     int index;
-    watchdog_cycles = 30000;
+    watchdog_cycles = cycle + 30000;
     program_age_period(0);
     earliest = START_UP_LIMIT;
     latest = 0;
@@ -1452,12 +1513,11 @@ module rpt_tracker_tb;
         fail($sformatf("core-side access %0d took %0d wait states with no configuration send due", access, apb_waits));
     end
     $display("access timing: %0d core-side accesses, %0d to %0d wait states", ACCESS_ROUNDS, fewest, most);
-    finish_run();
   endtask
 
   // One open or close every cycle with the scanner at a short period
   task automatic test_aging();
-    watchdog_cycles = 40000;
+    watchdog_cycles = cycle + 40000;
     program_age_period(1);
     mixed_traffic(50, 10, 20, 20, 600);
     wait_cycles(6000);
@@ -1492,7 +1552,6 @@ module rpt_tracker_tb;
       fail("no evictions seen");
     $display("aging: %0d evictions", model.statistic[7]);
     model.strict_aging = 1'b0;
-    finish_run();
   endtask
 
   // Bursts of opens and closes on the four backends of one counter word (same backend[9:3] and
@@ -1578,7 +1637,7 @@ module rpt_tracker_tb;
 
   // Every counter event goes to the even backends, which share one counter macro.
   task automatic test_counter_stream();
-    watchdog_cycles = 45000;
+    watchdog_cycles = cycle + 45000;
     program_age_period(0);
     backend_choice = 2;
     fixed_backend = 10'd2;
@@ -1592,11 +1651,10 @@ module rpt_tracker_tb;
     for (int round = 0; round < 60; round++)
       counter_word_burst();
     event_storm(3000);
-    finish_run();
   endtask
 
   task automatic test_stalls();
-    watchdog_cycles = 40000;
+    watchdog_cycles = cycle + 40000;
     program_age_period(0);
 
     // bursts to one group, then one bank
@@ -1642,7 +1700,220 @@ module rpt_tracker_tb;
     gap_percent[0] = 0;
     gap_percent[1] = 0;
     stop_traffic();
-    finish_run();
+  endtask
+
+  // AGING UNDER LOAD
+  // The CLOSING entries go at the first visit of their buckets, so one round of visits frees them.
+  // The interface bounds the delay that requests add to the scanner only per request, so the bench
+  // allows twelve rounds of AGE_PERIOD + 4 cycles.
+  task automatic aging_under_load(input int bank, input int period, input bit writing);
+    flow_t flows [BUCKETS];
+    flow_t closing [$];
+    flow_t busy;
+    longint length;
+    int remaining;
+    string load_kind;
+    load_kind = writing ? "write" : "lookup";
+    program_age_period(0);
+    bank_flows(bank, flows);
+    for (int bucket = 0; bucket < BUCKETS; bucket += 4)
+      closing.push_back(flows[bucket]);
+    busy = flows[2];
+
+    // fill
+    foreach (closing[index])
+      offer(0, forward_descriptor(closing[index], FLAG_SYN), 0);
+    offer(0, forward_descriptor(busy, FLAG_SYN), 0);
+    wait_quiet(2000);
+    foreach (closing[index])
+      offer(1, return_descriptor(closing[index], FLAG_FIN | FLAG_ACK), 0);
+    wait_quiet(2000);
+
+    // load on one bucket
+    program_age_period(period);
+    load_pattern.delete();
+    if (writing) begin
+      load_pattern.push_back(forward_descriptor(busy, FLAG_FIN | FLAG_ACK));
+      load_pattern.push_back(forward_descriptor(busy, FLAG_SYN));
+      start_load(3);
+    end
+    else begin
+      load_pattern.push_back(forward_descriptor(busy, FLAG_ACK));
+      start_load(2);
+    end
+    length = 12 * BUCKETS * (period + 4);
+    wait_cycles(int'(length));
+    load_on = 1'b0;
+    program_age_period(0);
+
+    // probe
+    foreach (closing[index])
+      offer(1, return_descriptor(closing[index], FLAG_ACK), 0);
+    wait_quiet(2000);
+    remaining = 0;
+    foreach (closing[index])
+      remaining += model_holds(closing[index]);
+    $display("aging_load: bank %0d, AGE_PERIOD %0d, a %s every %0d cycles for %0d cycles, %0d of %0d CLOSING entries left",
+             bank, period, load_kind, load_spacing, length, remaining, closing.size());
+    if (remaining != 0)
+      fail($sformatf("%0d of %0d CLOSING entries of bank %0d still hit after %0d cycles at AGE_PERIOD %0d with a %s every %0d cycles",
+                     remaining, closing.size(), bank, length, period, load_kind, load_spacing));
+  endtask
+
+  task automatic test_aging_load();
+    watchdog_cycles = cycle + 80000;
+    aging_under_load(5, 4, 1'b0);
+    aging_under_load(13, 8, 1'b1);
+  endtask
+
+  // Count of leading buckets whose flow has gone. The scanner visits in bucket order, so no flow
+  // may be missing after a bucket that still holds one.
+  function automatic int freed_buckets(input flow_t flows [BUCKETS], input int bank);
+    int freed;
+    freed = 0;
+    while (freed < BUCKETS && !model_holds(flows[freed]))
+      freed++;
+    for (int bucket = freed; bucket < BUCKETS; bucket++)
+      if (!model_holds(flows[bucket]))
+        fail($sformatf("bank %0d bucket %0d was freed while bucket %0d was not, against the scan order",
+                       bank, bucket, freed));
+    return freed;
+  endfunction
+
+  // AGING TURNED OFF OR SLOWED
+  task automatic test_aging_off();
+    flow_t loaded [BUCKETS];                     // bank 9, every bucket CLOSING but 144
+    flow_t quiet [BUCKETS];                      // bank 6, no requests while the scanner runs
+    bit early [BUCKETS];
+    longint started;
+    longint completed;
+    longint switched;
+    longint switch_completed;
+    longint probed;
+    int reach;
+    int freed;
+    int freed_earlier;
+    int fewest;
+    int most;
+    int requests;
+    watchdog_cycles = cycle + 20000;
+
+    // The scanners start at bucket 0 after a core reset.
+    program_age_period(0);
+    core_reset(8);
+    wait_ready(3000);
+    wait_core_ready();
+
+    // fill
+    bank_flows(9, loaded);
+    bank_flows(6, quiet);
+    for (int bucket = 0; bucket < BUCKETS; bucket++) begin
+      offer(0, forward_descriptor(loaded[bucket], FLAG_SYN), 0);
+      offer(0, forward_descriptor(quiet[bucket], FLAG_SYN), 0);
+    end
+    wait_quiet(3000);
+    for (int bucket = 0; bucket < BUCKETS; bucket++) begin
+      if (bucket != 144)
+        offer(1, return_descriptor(loaded[bucket], FLAG_FIN | FLAG_ACK), 0);
+      offer(1, return_descriptor(quiet[bucket], FLAG_FIN | FLAG_ACK), 0);
+    end
+    wait_quiet(3000);
+
+    // AGE_PERIOD 8 THEN 0 UNDER LOAD
+    // At most one visit of a bank fits into each 8 cycles from the start of the 8 write, so only
+    // buckets below reach can be visited before the 0 write completes. None may be visited after it.
+    load_pattern.delete();
+    load_pattern.push_back(forward_descriptor(loaded[144], FLAG_ACK));
+    start_load(2);
+    wait_cycles(40);
+    started = cycle;
+    program_age_period(8);
+    program_age_period(0);
+    completed = cycle;
+    reach = int'((completed - started) / 8);
+    for (int bucket = 0; bucket < reach; bucket++)
+      load_inserts.push_back(forward_descriptor(loaded[bucket], FLAG_ACK));
+    wait_cycles(2 * reach + 64);
+    load_on = 1'b0;
+    wait_quiet(1000);
+    for (int bucket = 0; bucket < reach; bucket++)
+      early[bucket] = model_holds(loaded[bucket]);
+    wait_cycles(600);
+    probed = cycle;
+    for (int bucket = 0; bucket < BUCKETS; bucket++) begin
+      offer(1, return_descriptor(loaded[bucket], FLAG_ACK), 0);
+      offer(1, return_descriptor(quiet[bucket], FLAG_ACK), 0);
+    end
+    wait_quiet(3000);
+    freed = freed_buckets(loaded, 9);
+    freed_earlier = freed_buckets(quiet, 6);
+    $display("aging_off: AGE_PERIOD 8 from cycle %0d, 0 completed at %0d, %0d visits possible, %0d of them hit after, %0d and %0d freed in banks 9 and 6",
+             started, completed, reach, early.sum() with (int'(item)), freed, freed_earlier);
+    for (int bucket = 0; bucket < reach; bucket++)
+      if (early[bucket] && !model_holds(loaded[bucket]))
+        fail($sformatf("bank 9 bucket %0d hit after the AGE_PERIOD 0 write completed at cycle %0d, but a return lookup from cycle %0d misses it",
+                       bucket, completed, probed));
+    if (freed > reach || freed_earlier > reach)
+      fail($sformatf("banks 9 and 6 lost %0d and %0d buckets, but at most %0d visits fit between cycle %0d and the AGE_PERIOD 0 write that completed at %0d",
+                     freed, freed_earlier, reach, started, completed));
+
+    // AGE_PERIOD 8 THEN 2000 ON A BANK WITHOUT REQUESTS
+    // The first visit at period 8 comes within 16 cycles of the write's completion and the next
+    // ones at most 12 apart, so the last one is at most 12 cycles older than the 2000 write. No
+    // visit comes until 2000 cycles after it. The bench allows 16 cycles for that spacing and the
+    // three cycles of a visit.
+    started = cycle;
+    program_age_period(8);
+    completed = cycle;
+    wait_cycles(120);
+    switched = cycle;
+    program_age_period(2000);
+    switch_completed = cycle;
+    requests = 0;
+    for (int bucket = 0; bucket < BUCKETS; bucket++)
+      if (model_holds(quiet[bucket])) begin
+        offer(1, return_descriptor(quiet[bucket], FLAG_ACK), 0);
+        requests++;
+      end
+    wait_quiet(1000);
+    if (cycle >= switched + 2000 - 16)
+      fail("bench error: the probes after the AGE_PERIOD 2000 write took too long");
+    freed = freed_buckets(quiet, 6);
+    fewest = freed_earlier + 1 + int'((switched - completed - 16) / 12);
+    most = freed_earlier + int'((switch_completed - started) / 8);
+    $display("aging_off: AGE_PERIOD 8 from cycle %0d to %0d, then 2000 completed at %0d, %0d buckets freed in bank 6, %0d to %0d allowed",
+             started, switched, switch_completed, freed - freed_earlier, fewest - freed_earlier, most - freed_earlier);
+    if (freed < fewest || freed > most) begin
+      fail($sformatf("bank 6 freed %0d buckets at AGE_PERIOD 8 from cycle %0d to %0d, expected %0d to %0d",
+                     freed - freed_earlier, started, switched, fewest - freed_earlier, most - freed_earlier));
+      program_age_period(0);
+      return;
+    end
+
+    // the next bucket holds until the new period has run
+    while (cycle < switched + 2000 - 16 - 12)
+      @(negedge clk);
+    offer(1, return_descriptor(quiet[freed], FLAG_ACK), 0);
+    requests++;
+    wait_quiet(100);
+    if (cycle >= switched + 2000 - 16)
+      fail("bench error: the lookup before the end of the new period came late");
+    if (!model_holds(quiet[freed]))
+      fail($sformatf("bank 6 bucket %0d freed before cycle %0d, less than 2000 cycles after the AGE_PERIOD 2000 write started at %0d",
+                     freed, cycle, switched));
+
+    // then one visit, and no second one yet
+    while (cycle < switch_completed + 2000 + 8 + 3 * requests + 32)
+      @(negedge clk);
+    offer(1, return_descriptor(quiet[freed], FLAG_ACK), 0);
+    offer(1, return_descriptor(quiet[freed + 1], FLAG_ACK), 0);
+    wait_quiet(100);
+    if (model_holds(quiet[freed]))
+      fail($sformatf("bank 6 bucket %0d still holds its CLOSING entry at cycle %0d, after AGE_PERIOD 2000 completed at %0d",
+                     freed, cycle, switch_completed));
+    if (!model_holds(quiet[freed + 1]))
+      fail($sformatf("bank 6 bucket %0d freed at cycle %0d, a second visit within 2000 cycles", freed + 1, cycle));
+    program_age_period(0);
   endtask
 
   // SEQUENCE
@@ -1694,30 +1965,44 @@ module rpt_tracker_tb;
     forward_idle = 1'b0;
     return_idle = 1'b0;
     live_limit = 0;
+    load_on = 1'b0;
+    load_spacing = 2;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
 
-    if (test_name == "apb_reset")
+    // A run may name several tests, separated by commas, which then run in turn.
+    name_start = 0;
+    for (int index = 0; index <= test_name.len(); index++)
+      if (index == test_name.len() || test_name[index] == ",") begin
+        tests.push_back(test_name.substr(name_start, index - 1));
+        name_start = index + 1;
+      end
+
+    if (tests[0] == "apb_reset")
       power_up_core_first();
     else
       power_up();
-    case (test_name)
-      "workload": test_workload();
-      "latency": test_latency();
-      "ordering": test_ordering();
-      "forward_only": test_forward_only();
-      "core_reset": test_core_reset();
-      "apb_reset": test_apb_reset();
-      "apb_core_reset": test_apb_core_reset();
-      "aging": test_aging();
-      "counter_stream": test_counter_stream();
-      "stalls": test_stalls();
-      "register_timing": test_register_timing();
-      default: begin
-        fail({"unknown test ", test_name});
-        finish_bench();
-      end
-    endcase
+    foreach (tests[index])
+      case (tests[index])
+        "workload": test_workload();
+        "latency": test_latency();
+        "ordering": test_ordering();
+        "forward_only": test_forward_only();
+        "core_reset": test_core_reset();
+        "apb_reset": test_apb_reset();
+        "apb_core_reset": test_apb_core_reset();
+        "aging": test_aging();
+        "aging_load": test_aging_load();
+        "aging_off": test_aging_off();
+        "counter_stream": test_counter_stream();
+        "stalls": test_stalls();
+        "register_timing": test_register_timing();
+        default: begin
+          fail({"unknown test ", tests[index]});
+          finish_bench();
+        end
+      endcase
+    finish_run();
   end
 
 endmodule
