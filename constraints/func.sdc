@@ -9,7 +9,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Functional mode: scan_en is held low, so every scan flop takes its functional input and every clock
-# gate follows its own enable. The scan enable tree is timed in shift mode.
+# gate follows its own enable. Its net to the SE pins is timed in shift mode, which leaves it free.
 set_case_analysis 0 [get_ports scan_en]
 
 # DRIVERS AND LOADS

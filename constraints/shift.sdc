@@ -8,9 +8,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# Shift mode: every scan flop takes its scan input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
-
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
 set_load 5 [all_outputs]
@@ -34,6 +31,10 @@ set half [expr {0.5 * 10000}]
 # CORE DOMAIN PORTS
 # Chains 0 to 14 hold clk registers and chain 15 the pclk registers (plan, Scan): each scan port
 # counts from the clock of its chain.
+# scan_en has no case analysis here. It is timed as a core input, so that its net to the SE pin of every
+# scan flop and clock gate has setup and hold checks, and the functional inputs of the scan flops are timed
+# at the shift period as well. Held at 1, it would disable the rising CLK to GCLK arc of the kit's clock
+# gate in the timer, and every register behind a gate would lose its clock.
 set core_inputs [get_ports {fwd_in_valid fwd_in_data[*] ret_in_valid ret_in_data[*] scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set core_outputs [get_ports {fwd_in_credit fwd_in_ready fwd_res_valid fwd_res_data[*] ret_in_credit ret_in_ready ret_sts_valid ret_sts_data[*] cnt_valid cnt_data[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 set_input_delay {*}$core -max $half $core_inputs

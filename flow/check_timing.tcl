@@ -24,7 +24,7 @@ if {$result} {
 }
 
 # UNCONSTRAINED ENDPOINTS
-# Resets carry a bound instead of an input delay, so the input delay check is left out.
-if {![check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks -no_output_delay]} {
+if {![check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks -no_input_delay \
+    -no_output_delay]} {
   error "timing setup is incomplete"
 }
