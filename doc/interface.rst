@@ -646,18 +646,21 @@ aging off. A hit on an IDLE entry makes it ACTIVE again (see Outcome).
 
 Call a bank cycle free when the bank takes no request read and writes no
 request update in it. Once a visit is due and the evictions of the previous
-visit have been sent, it reads by the third free cycle of its bank. Each
-request to a bank takes at most two of its cycles (its read and its update),
-so in a bank without requests, visits are at most AGE_PERIOD + 3 cycles apart,
-and each request to the bank delays the next visit by at most 2 cycles. A
-bank sends at most one eviction every other cycle, up to 4 a visit.
+visit have been sent, it reads by the third free cycle of its bank. The next
+tick comes at most AGE_PERIOD cycles after a visit's read, so the visits of a
+bank are at most AGE_PERIOD + F cycles apart, plus the time that the bank
+waits to send the evictions of the visit before. F is the longest time in
+which the load of the bank leaves fewer than three free cycles: 3 in a bank
+without requests, 6 under a lookup every second cycle that writes nothing and
+9 under a writing request every third cycle. A bank sends at most one eviction every other
+cycle, up to 4 a visit. A load that leaves no free cycle, such as a writing
+request every second cycle, holds the visits of its bank until it eases.
 
 From these rules an entry whose hits reach its port less than
 256 x AGE_PERIOD - 32 cycles apart is never evicted, the 32 cycles covering the
 spread of request latency under light load. An entry that is not hit is
 evicted within 2 x 256 visits of its bank, that is within
-2 x 256 x (AGE_PERIOD + 3) cycles, plus 2 cycles for each request to its bank
-and the time that the bank waits to send its evictions meanwhile.
+2 x 256 x (AGE_PERIOD + F) cycles plus the eviction waits.
 
 A new AGE_PERIOD applies at once. A write restarts the period count and drops
 a visit that is due but has not read, both before the write completes. Once a

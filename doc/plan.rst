@@ -201,10 +201,10 @@ update write. A due visit reads by the third free cycle of its bank once the
 previous visit's evictions have drained: one free cycle can go to the
 previous visit's compare, one to its write, and the next one reads. The bank
 model checks this bound, which fails with one free cycle fewer, and also when
-the scanner may not read in a request's compare cycle. Each
-request takes at most two cycles of the port (its read and its update), so
-in a bank without requests visits are at most AGE_PERIOD + 3 cycles apart,
-and each request to the bank can delay the next visit by at most 2 cycles.
+the scanner may not read in a request's compare cycle. The next tick comes at
+most AGE_PERIOD cycles after a read, so in a bank without requests visits are
+at most AGE_PERIOD + 3 cycles apart, and a load that leaves three free cycles
+in every F cycles keeps them within AGE_PERIOD + F, plus the eviction wait.
 
 After a core reset each bank writes zeros to its 256 buckets (the init sweep)
 before it takes a request.
@@ -854,12 +854,13 @@ The RTL carries these assertions, which every run checks:
   ``a_ret_slot_free``, ``a_fwd_credit_bound``, ``a_ret_credit_bound``,
   ``a_event_queue_bound``, ``a_event_room``, ``a_evict_seen`` and
   ``a_event_credit_bound``.
-* ``rpt_bank``: ``a_sweep_idle``, ``a_single_issue`` and ``a_update_lost``.
+* ``rpt_bank``: ``a_sweep_idle``, ``a_single_issue``, ``a_update_lost`` and
+  ``a_scan_hold``.
 * The ingress checks buffer overflow and the credit, slot and group hash
   ranges, and the egress checks merge buffer overflow.
 
 The sign-off mutant check on the current RTL detects 30 of 30 mutants drawn
-from all logic (one proved equivalent, one set aside) and 18 of 20 drawn from
+from all logic (one set aside) and 18 of 20 drawn from
 control logic (bars 85% and 70%). Three earlier survivors only slowed the
 register handshake, and ``+test=register_timing`` now catches them by the
 start-up and access timing given under Clock domain crossings and Resets:
@@ -871,9 +872,11 @@ start-up and access timing given under Clock domain crossings and Resets:
   ``rpt_regs``. The configuration arrives one ``pclk`` cycle later, so ready
   rises 324 to 336 cycles after ``rst_n``.
 
-We compared the port outputs of the eleven runs cycle by cycle with and
-without each of the two remaining survivors, and none differs. Neither can be
-seen at the ports:
+On the RTL before the aging scanner's scan register we compared the port
+outputs of the eleven runs that the bench had then, cycle by cycle, with and
+without each of the two remaining survivors, and none differed. The same two
+survive on the current RTL. The comparison was not repeated on it, nor on
+``+test=aging_load,aging_off``. Neither mutant touches the aging logic:
 
 * One mutant removes the reset of a bank's issue register. The stale issue
   lasts one reset cycle and writes a bucket that the init sweep clears.
@@ -881,9 +884,6 @@ seen at the ports:
   with a zero change, writes nothing and sends no stream word. Its read data
   reaches a later access only through forwarding, which then carries the
   correct count.
-
-A mutant that holds the request compare at 1 in the bank's scan-cancel term
-is proved equivalent by the check itself.
 
 ``make model`` runs the Murphi models outside CI (rumur, C compiled with -O2
 -mcx16) and fails a model that runs past twenty minutes:

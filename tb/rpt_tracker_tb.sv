@@ -1704,8 +1704,9 @@ module rpt_tracker_tb;
 
   // AGING UNDER LOAD
   // The CLOSING entries go at the first visit of their buckets, so one round of visits frees them.
-  // The interface bounds the delay that requests add to the scanner only per request, so the bench
-  // allows twelve rounds of AGE_PERIOD + 4 cycles.
+  // These loads leave every second or every third cycle free, so a round takes at most
+  // 256 x (AGE_PERIOD + 9) cycles plus the eviction waits. The bench allows twelve rounds of
+  // AGE_PERIOD + 4 cycles.
   task automatic aging_under_load(input int bank, input int period, input bit writing);
     flow_t flows [BUCKETS];
     flow_t closing [$];
