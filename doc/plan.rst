@@ -900,7 +900,7 @@ survive on the current RTL. The comparison was not repeated on it, nor on
      - Issue-register pipeline, 1 bank, 2 buckets of 2 ways, 4 flows, 2
        backends
      - 1,318,874
-     - 579 s (4 threads)
+     - 570 s
    * - ``bank_pipeline`` with a two-cycle issue rule
      - The same bank with the weaker rule, which must fail
      - fails with a lost update
@@ -920,17 +920,18 @@ survive on the current RTL. The comparison was not repeated on it, nor on
    * - ``ordering``
      - Exact port time, 1 group, 1 bank, Q = 2, input buffer 2, 5-bit stamps
      - 5,942,308
-     - 194 s
+     - 101 s
    * - ``ordering_groups``
      - In-order time, 2 groups of one bank
      - 541,277
-     - 97 s
+     - 51 s
    * - ``ordering_banks``
      - In-order time, 1 group of 2 banks
      - 601,727
-     - 77 s
+     - 39 s
 
-All four pass, and the variant fails as it must. The bank model checks table
+All four pass, and the four variants fail as they must, at 4 threads (13 min
+in all). The bank model checks table
 contents, counts, one entry per flow, that no request update is lost and that
 an unwritten change is written within 3 cycles of its compare (a limit of 2
 fails). The variant shows why the issue rule looks three cycles back: with a
