@@ -132,7 +132,9 @@ module rpt_bank
   logic compare_any;
   logic use_write;
   logic use_scan;
+  logic use_held;
   logic use_read;
+  bucket_t held;
   bucket_t bucket;
 
   assign compare_request = compare_fwd | compare_ret;
@@ -146,11 +148,14 @@ module rpt_bank
   // With no compare the write register feeds itself. The sweep selects no source, so the write
   // register clears and every sweep write stores zero. This needs two reset cycles before the first
   // sweep write, which the reset synchronizer gives.
+  // The two registers are selected first, from register outputs only, so that the macro output meets
+  // one select.
   assign use_scan = compare_request & scan_match & !sweeping;
   assign use_write = !use_scan & (write_match | !compare_any) & !sweeping;
+  assign use_held = use_scan | use_write;
   assign use_read = !use_scan & !write_match & compare_any & !sweeping;
-  assign bucket = ({$bits(bucket_t){use_write}} & write_bucket) | ({$bits(bucket_t){use_scan}} & scan_bucket)
-                | ({$bits(bucket_t){use_read}} & read_data);
+  assign held = use_scan ? scan_bucket : write_bucket;
+  assign bucket = ({$bits(bucket_t){use_held}} & held) | ({$bits(bucket_t){use_read}} & read_data);
 
   // REQUEST IN COMPARE
   logic [SIGNATURE_BITS-1:0] signature;
@@ -173,16 +178,13 @@ module rpt_bank
   // the path from the macro output.
   logic [WAYS-1:0] read_match;
   logic [WAYS-1:0] held_match;
-  logic [WAYS-1:0] visit_match;
 
   for (genvar w = 0; w < WAYS; w++) begin : gen_way
     assign occupied[w] = bucket[w].state != STATE_FREE;
     assign idle_way[w] = bucket[w].state == STATE_IDLE;
     assign read_match[w] = (read_data[w].state != STATE_FREE) & (read_data[w].signature == signature);
-    assign held_match[w] = (write_bucket[w].state != STATE_FREE) & (write_bucket[w].signature == signature);
-    assign visit_match[w] = (scan_bucket[w].state != STATE_FREE) & (scan_bucket[w].signature == signature);
-    assign match[w] = compare_request & ((use_read & read_match[w]) | (use_write & held_match[w])
-                    | (use_scan & visit_match[w]));
+    assign held_match[w] = (held[w].state != STATE_FREE) & (held[w].signature == signature);
+    assign match[w] = compare_request & ((use_read & read_match[w]) | (use_held & held_match[w]));
   end
 
   always_comb begin
@@ -241,8 +243,10 @@ module rpt_bank
   end
 
   // NEW BUCKET
+  // The scan register takes the aged bucket on a path of its own, off the request's decision.
   logic scan_change;
   bucket_t next_bucket;
+  bucket_t aged_bucket;
 
   assign scan_change = compare_scan & (|occupied);
 
@@ -257,15 +261,15 @@ module rpt_bank
         entry.signature = signature;
       end else if (match[w]) begin
         entry.state = match_state;
-      end else if (compare_scan) begin
-        if (entry.state == STATE_ACTIVE)
-          entry.state = STATE_IDLE;
-        else
-          entry.state = STATE_FREE;
       end
     end
 
     assign next_bucket[w] = entry;
+
+    always_comb begin
+      aged_bucket[w] = bucket[w];
+      aged_bucket[w].state = (bucket[w].state == STATE_ACTIVE) ? STATE_IDLE : STATE_FREE;
+    end
   end
 
   // WRITE AND SCAN REGISTERS
@@ -293,7 +297,7 @@ module rpt_bank
   end
 
   always_ff @(posedge scan_clk) begin
-    scan_bucket <= next_bucket;
+    scan_bucket <= aged_bucket;
   end
 
   always_ff @(posedge clk) begin
