@@ -122,8 +122,15 @@ module rpt_bank
     end
   end
 
+  // The address compares for forwarding are made in the read cycle. The write address that the compare
+  // meets is the one loaded at this edge. The pointer does not move while a visit is held.
+  logic at_write_address;
+  logic at_pointer;
+
   always_ff @(posedge clk) begin
     compare_address <= address;
+    at_write_address <= address == (compare_request ? compare_address : write_address);
+    at_pointer <= address == pointer;
   end
 
   // FORWARDING
@@ -139,8 +146,8 @@ module rpt_bank
 
   assign compare_request = compare_fwd | compare_ret;
   assign compare_any = compare_request | compare_scan;
-  assign write_match = request_write & (write_address == compare_address);
-  assign scan_match = scan_hold & (pointer == compare_address);
+  assign write_match = request_write & at_write_address;
+  assign scan_match = scan_hold & at_pointer;
 
   // A held visit is newer than a request update of the same bucket, because it was compared after
   // that update and a request that changes the held bucket drops it. The scanner compare can meet a
@@ -414,6 +421,10 @@ module rpt_bank
         else $error("request update replaced before it was written");
       a_scan_hold: assert (!(compare_scan && scan_hold))
         else $error("scanner compare with its last update unwritten");
+      a_write_match: assert (write_match == (request_write && write_address == compare_address))
+        else $error("write register match taken in the read cycle is stale");
+      a_scan_match: assert (scan_match == (scan_hold && pointer == compare_address))
+        else $error("scan register match taken in the read cycle is stale");
     end
   end
 `endif
