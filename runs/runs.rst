@@ -188,3 +188,23 @@ the fast corner with 8 ps. Areas are standard cells plus macros.
      - router 0 markers; sign-off routing and DRC pass
      - 42,209 (sign-off: cells 19,175, macros 23,033)
      - `full_13.rst`
+   * - full-14
+     - fda95c8
+     - clock tree (stopped)
+     - -58.7 (tree stage, setup repair)
+     - not measured
+     - not measured
+     - not routed
+     - not run
+     - 36,601 (synthesis)
+     - `full_14.rst`
+   * - full-15
+     - fafcd29
+     - clock tree (stopped)
+     - -5.44 (placement repair)
+     - not measured
+     - not measured
+     - not routed
+     - not run
+     - 36,937 (synthesis)
+     - `full_14.rst`
