@@ -1,0 +1,40 @@
+Run full-16: the aging mend laid out
+====================================
+
+RTL, constraints and flow at 94d3979. The run is ``make signoff`` in a fresh
+clone of 94d3979 with an empty build folder, started at 23:43 (UTC, Dec 25).
+Figures are from the stage logs under ``build/flow/logs/asap7/rpt_tracker``
+and from ``report_checks`` on the stage databases at SS.
+
+Placement
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - d977452 (previous RTL, placed again at 21ac90e)
+     - full-16 (94d3979)
+   * - synthesized area
+     - 35,355.4 um2 (51.6%)
+     - 36,736.1 um2 (53.6%)
+   * - utilization at the floorplan (own check)
+     - 54.2%
+     - 56.4% (FAIL, bound 55%)
+   * - placement repair, start
+     - -140.4 ps, 4,484 endpoints
+     - -203.5 ps, 4,824 endpoints (egress slot)
+   * - placement repair, end
+     - +22.7 ps
+     - +2.68 ps (bank scan_hold)
+
+The bank's worst path after placement is again the request compare, from the
+compare-cycle direction flag through the signature select and the signature
+compare to the held-visit flag, as in the previous RTL::
+
+   compare_fwd -> 3 buffers -> OAI22 (signature select) -> 2 buffers
+   -> XNOR2 -> AND4 -> OA211 -> AND4 (match) -> AO22 -> AO221 -> AOI221
+   -> ... -> OR3 -> AOI211 -> scan_hold/D
+   slack +1.1 ps at placement (ideal clocks)
+
+The address compares for forwarding no longer appear among the worst paths.

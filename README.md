@@ -12,20 +12,27 @@ Release 1.1 is run full-12 after its timing ECO: `signoff run signoff/rpt_tracke
 
 Run full-12 changed only how the layout is routed: the global router's layer adjustments and the detailed router's schedule, which took the route stage from 3 h 0 min (run full-10) to 2 h 4 min with no router violation left. Run full-13 is one whole `make signoff` in a fresh clone of b4016b3 with an empty build folder, timed in one go: SIGNOFF PASS (28 passed; `lock` not applicable, since the clone has no locked limits beside it) in 4 h 34 min, every own check passing (5 h 4 min for the whole target), and the same sign-off figures, views and layout as run full-12 (`runs/full_13.rst`).
 
+The RTL and the shift-mode constraints changed after release 1.1, and the changed design is not yet signed off:
+
+- 8c0c60d mends the aging scanner. A bank with a request every second cycle was never aged, because the scanner read only in a cycle with no request read, no request compare and no update waiting, and a visit that was due when AGE_PERIOD was written still ran afterwards. The scanner now reads in a request's compare cycle too, takes a waiting request update of its bucket through forwarding, and holds its own update in a scan register of each bank; a write of AGE_PERIOD restarts the period and drops a due visit. The interface (Aging) gives the proven read bound and the eviction bound that follows from it; the bank model checks the bound, and `+test=aging_load,aging_off` fails on the earlier RTL. fafcd29 and 94d3979 shorten the bank's compare paths after the first placements (runs full-14 and full-15, `runs/full_14.rst`). The unused `rpt_sync` is removed.
+- fda95c8 leaves `scan_en` free in shift mode, so that every scan register is clocked and the `scan_en` net to every SE pin is timed; before it, shift mode held `scan_en` at 1, which stopped the clock of every register behind a clock gate (72% of the flop bits), and the release's shift-mode figures cover only the others. The CI constraint check now also asks for an input delay on every input.
+- Run full-16 lays out 94d3979 (`runs/full_16.rst`). Until a run of the changed design signs off, release 1.1 is the last signed-off state, of the earlier RTL.
+
 Closed since run full-6: the gate-level throughput miss (queue depth 8 in d977452), setup at SS (threshold-voltage ECO on the routed database), the router's last marker (a clock net's non-default spacing to a supply pad, taken off by the ECO with the layer's own spacing met), and the port-register spread (the ECO no longer swaps clock buffers).
 
 Open:
 
+- Starting utilization (the project's own open item `flow:utilization` in `signoff/pending`): the scan registers of the aging mend add 1,408 flops, and the floorplan utilization check reads 56.4% on 94d3979 against its bound of 49 to 55% (54.2% before). The outline is fixed. The synthesized utilization that CI checks is 53.6%, within the same bound.
 - Run time and memory of a whole `make signoff` (the project's own open item in `signoff/pending`), against an aim of 5 h at 8 threads and 32 GB. Run time: 4 h 34 min to the verdict, measured in one go (run full-13), after b4016b3 left out the base variant's final report and the stage metrics, which nothing read; but detailed route runs at 14 threads, not 8, and no route stage with the schedule `large` has been measured at 8. Memory: the route stage's peak is 33,358,616 KiB, which is 31.8 GiB or 34.2 GB (earlier records wrote it as 33.4 GB, the KiB count over 10^6): under the aim if read in GiB, the unit of the machine's 48, and over it by 2.2 GB if read in 10^9 bytes. The libraries that the route stage loads and does not use take 0.56 GiB of it. Five measured attempts: the thinner grid (run full-6), 14 threads with jemalloc (run full-8), global-route layer adjustments (run full-11), the route schedule `large` (run full-12) and the reports left out (run full-13).
 - The clock tree's launch and capture share only the port's two wire buffers on the worst paths (run full-10), because the gated registers hang on what the tree builder's macro tree leaves. Two trials at the tree stage (`runs/full_12.rst`) did not go into the flow: removing the macro tree with its dummy loads left the port registers 70 ps from the mean (bound 41.7 ps); hanging it below the register tree's delay buffers left them at 38.1 ps (aim 30) and gained 1.2 ps of setup at global route for 5.9 ps less hold at FF.
 - Two mutants of control logic survive the bench. Since release 1.0 the bench has a start-up and register-timing run (fc234bc), and sign-off's mutants check on it (`--only design,bench,coverage,mutants`) catches 30 of 30 drawn mutants and 18 of 20 in control logic, in release 1.1 as well (release 1.0: 96.7% and 80.0%). Neither changes a port output: one removes the reset of a bank's issue register, whose stale value writes a bucket that the init sweep clears, and one lets a counter pipeline pop with no valid slot, which reads word 0 and writes nothing (the plan, section Verification).
 - The figures of the SRAM macros rest on the kit's typical-only abstract models, so every timing and power figure that involves them is an estimate.
 
-The RTL froze at a8cd514 (the plan, section RTL freeze). Two changes followed, each with its reason: 9d79aa5 removes the bank's unused forwarding input for a scanner compare (review finding A8), and d977452 sets the ingress queue depth to 8 after the gate-level runs showed blocked launches at depth 6. Outline: die 526.77 x 132.84 um (69,976 um2), core 524.61 x 130.68 um.
+The RTL froze at a8cd514 (the plan, section RTL freeze). These changes followed, each with its reason: 9d79aa5 removed the bank's forwarding input for a scanner compare (review finding A8), d977452 sets the ingress queue depth to 8 after the gate-level runs showed blocked launches at depth 6, 8c0c60d mends the aging scanner (it brings that forwarding input back, for the scanner's read in a request's compare cycle) and removes the unused `rpt_sync`, and fafcd29 and 94d3979 shorten the bank's compare paths without a change of function. Outline: die 526.77 x 132.84 um (69,976 um2), core 524.61 x 130.68 um.
 
 ## Targets
 
-All figures are from run full-12 (RTL d977452, flow 661c243) at sign-off (`runs/full_12.rst`), unless the row names another source.
+All figures are from run full-12 (RTL d977452, flow 661c243) at sign-off (`runs/full_12.rst`), unless the row names another source. They are figures of the RTL before the aging mend, and its shift-mode figures were taken with `scan_en` held at 1.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -38,7 +45,7 @@ All figures are from run full-12 (RTL d977452, flow 661c243) at sign-off (`runs/
 | Throughput | 2.4 G lookups/s | 2.4001 on the RTL; gate-level runs pass | bench, sign-off gatesim |
 | Uncontended latency | at most 10 cycles, every bank and direction | 10 | bench `+test=latency` |
 | Cells | about 50,000 (ceiling 100,000) | 90,658 after synthesis, 146,462 placed with fill and taps | sign-off size |
-| Utilization at start | 52% | 54.2% at the floorplan (own check, bounds 49 to 55%), 62.0% final | own check, sign-off |
+| Utilization at start | 52% | 54.2% at the floorplan (own check, bounds 49 to 55%), 62.0% final; 56.4% at the floorplan for 94d3979 (fails the own check, open) | own check, sign-off; run full-16 |
 | Die area (goal) | at most 69,977 um2 | 69,976 um2 | sign-off goals |
 | SLVT share | at most 32% of cells | 4.0% (5,909 cells) | own check |
 | Static IR drop | at most 3% per rail; the plan gives the block 1.5% | 0.68% (4.76 mV) | sign-off ir |
