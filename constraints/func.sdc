@@ -66,6 +66,10 @@ set_output_delay {*}$core -max $core_scan_budget $core_scan_outputs
 set_output_delay {*}$core -min 0 $core_scan_outputs
 set_input_delay {*}$apb -max $apb_scan_budget [get_ports {scan_in[15]}]
 set_input_delay {*}$apb -min 0 [get_ports {scan_in[15]}]
+# scan_en also drives chain 15. It is held low in this mode, and its pclk delay serves the hold repairs
+# that free it.
+set_input_delay {*}$apb -max $apb_scan_budget -add_delay [get_ports scan_en]
+set_input_delay {*}$apb -min 0 -add_delay [get_ports scan_en]
 set_output_delay {*}$apb -max $apb_scan_budget [get_ports {scan_out[15]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[15]}]
 

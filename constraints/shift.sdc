@@ -43,6 +43,9 @@ set_output_delay {*}$core -max $half $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
 # APB DOMAIN PORTS
+# scan_en also drives the SE pins of chain 15, so it counts from pclk as well.
+set_input_delay {*}$apb -max $half -add_delay [get_ports scan_en]
+set_input_delay {*}$apb -min 0 -add_delay [get_ports scan_en]
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] scan_in[15]}]
 set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr scan_out[15]}]
 set_input_delay {*}$apb -max $half $apb_inputs

@@ -422,18 +422,20 @@ neighbour may change an input at the clock edge.
      - west
      - chain's clock
      - half the period
-     - ``scan_in``, ``scan_out`` (chains 0 to 14 on ``clk``, chain 15 on
-       ``pclk``)
+     - ``scan_en``, ``scan_in``, ``scan_out`` (chains 0 to 14 on ``clk``,
+       chain 15 on ``pclk``, ``scan_en`` on both)
    * - Resets
      - west
      - none
      - asynchronous
      - ``rst_n``, ``presetn``
 
-In shift mode every port has half of the 10 ns period. ``rst_n`` and
-``presetn`` are bounded only from the pin to their synchronizer, to one
-period of their own clock, so the top needs no timing on them beyond its own
-reset tree.
+In shift mode every port has half of the 10 ns period. This includes
+``scan_en``, which is timed to the SE pin of every scan flop and clock gate,
+so the tester may change it from an edge of either clock up to 5 ns after it.
+``rst_n`` and ``presetn`` are bounded only from the pin to their
+synchronizer, to one period of their own clock, so the top needs no timing on
+them beyond its own reset tree.
 
 The worst slack of each interface shows how much of its budget is real. In
 full-12 every port path meets at SS. The descriptor inputs have the least
@@ -550,8 +552,13 @@ shows.
 That is 18,546 ``clk`` flops and 151 ``pclk`` flops, every register of the
 block. The scan shift simulation passed through all 16 chains. The crossing
 check of sign-off, which rejected run full-4b because its chain 15 ended on
-the first stage of a synchronizer, passes on full-12. Every shift-mode path
-of full-12 meets hold, with +13.4 ps at FF as the smallest margin.
+the first stage of a synchronizer, passes on full-12.
+
+Sign-off of full-12 held ``scan_en`` at 1 in shift mode. The paths between
+registers were timed in both modes, and +13.4 ps at FF was the smallest hold
+margin, but the ``scan_en`` net to the SE pins was timed in neither. The
+shift-mode constraints now leave ``scan_en`` free, and no routed run has been
+signed off with them yet.
 
 Views
 -----

@@ -710,8 +710,10 @@ We use 16 chains, each in one clock domain. The ``pclk`` flops form chain 15
 (``scan_in[15]`` to ``scan_out[15]``), of 151 flops, and the ``clk`` flops fill the other 15 with 1,126 or 1,127 each
 (run full-4b). Shift runs at 100 MHz with both clocks at
 10 ns. ``scan_en`` drives the SE pin of every ICG, so all gated clocks, bank
-clocks included, run during shift. The macros are not scanned. The RTL ties
-``scan_out`` low and the flow stitches the chains.
+clocks included, run during shift. In shift mode ``scan_en`` is timed as a core
+input with half the period, so its net to every SE pin has setup and hold
+checks. The macros are not scanned. The RTL ties ``scan_out`` low and the flow
+stitches the chains.
 
 Power
 -----

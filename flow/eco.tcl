@@ -166,6 +166,13 @@ proc report_figures {stage} {
     %.2f ps at slow; slew misses %d at slow, %d at fast" $stage [worst_slack slow max] \
     [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]] [worst_slack fast min] \
     [worst_slack slow min] [slew_misses slow] [slew_misses fast]]
+
+  # Shift mode leaves scan_en free, and hold does not depend on the period, so freeing the enable gives
+  # the hold of both modes, with the paths from scan_en to the SE pins.
+  unset_case_analysis [get_ports scan_en]
+  puts [format "ECO %s: hold WNS with scan_en free %.2f ps at fast (FF), %.2f ps at slow" $stage \
+    [worst_slack fast min] [worst_slack slow min]]
+  set_case_analysis 0 [get_ports scan_en]
 }
 
 report_figures before
@@ -322,8 +329,10 @@ if {[worst_slack slow max] < [dict get $reference_error slow]} {
 # HOLD
 # repair_timing -hold takes every endpoint under the margin, 14,228 on the database of run full-4b where one
 # missed, and would add thousands of buffers. Only the endpoints that miss are repaired here, each to the
-# flow's margin. The scan enable stays held low, as sign-off times the functional mode, which takes in the
-# scan inputs too. (Freed as after the clock tree, it would bring in its own paths, which no mode times.)
+# flow's margin. scan_en is freed as after the clock tree, so that the shift-mode paths from scan_en to the
+# SE pins are repaired with the others, and its setup is left out as there (see cts_repair.tcl).
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 set hold_threshold [expr {max([dict get $reference_error slow], [dict get $reference_error fast])}]
 set hold_misses [dict create]
 foreach end [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 \
@@ -334,6 +343,8 @@ puts "ECO: [dict size $hold_misses] endpoints miss hold"
 dict for {name pin} $hold_misses {
   rsz::repair_hold_pin $pin [sta::time_ui_sta $setup_margin] [sta::time_ui_sta $hold_margin] 0 0.2 10000
 }
+unset_path_exceptions -setup -from [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_en]
 rename ::design_is_routed {}
 rename ::design_is_routed_by_router ::design_is_routed
 

@@ -5,12 +5,19 @@ foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# REPAIR LIMIT
+# REPAIR LIMIT AND SHIFT HOLD
 # The stage's own repair after global route calls repair_timing_helper, which sets no bound. It is
 # redefined here with the same settings and a bound of 800 iterations, as after the clock tree.
+# scan_en is freed for it as in the tree stage's shift hold pass, so that the hold of the scan inputs and
+# of the scan_en net is repaired on routed estimates too. Setup from scan_en is left out, because the
+# core period does not apply to it.
 rename ::repair_timing_helper ::repair_timing_helper_unbounded
 proc ::repair_timing_helper {args} {
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
   ::repair_timing_helper_unbounded -max_iterations 800 {*}$args
+  unset_path_exceptions -setup -from [get_ports scan_en]
+  set_case_analysis 0 [get_ports scan_en]
 }
 
 # ANTENNAS

@@ -18,46 +18,19 @@ close $file
 file delete $written
 
 # Reference register of each clock, as written.
-proc references {text} {
-  set found {}
-  foreach {line clock pin} [regexp -all -inline {\-clock \[get_clocks \{(\S+)\}\][^\n]*-reference_pin \[get_pins \{([^\}]+)\}\]} $text] {
-    dict set found $clock $pin
-  }
-  return $found
+set references {}
+foreach {line clock pin} [regexp -all -inline {\-clock \[get_clocks \{(\S+)\}\][^\n]*-reference_pin \[get_pins \{([^\}]+)\}\]} $text] {
+  dict set references $clock $pin
 }
-set references [references $text]
+if {![dict size $references]} {
+  error "no reference register in the constraints as written from $::env(VIEWS_MODE_SDC)"
+}
 
 # INSERTION
-# The kit's clock gate passes no rising edge in the timer when its SE input is held at 1, so in shift
-# mode only the ungated registers are clocked here. The tree and its arrivals are those of func mode, so
-# shift mode takes the reference registers and insertion figures of the func view.
 set insertion {}
-if {$::env(VIEWS_MODE) eq "func"} {
-  foreach clock [lsort [dict keys $references]] {
-    lappend insertion "# $clock: mean arrival at its registers [format %.1f [mean_clock_arrival $clock]] ps,\
-      budgets count from [dict get $references $clock]"
-  }
-} else {
-  set file [open $::env(VIEWS_FUNC_SDC)]
-  set func [read $file]
-  close $file
-  set func_references [references $func]
-  set replaced {}
-  dict for {clock pin} $references {
-    if {![dict exists $func_references $clock]} {
-      error "$::env(VIEWS_FUNC_SDC) has no reference register for $clock"
-    }
-    lappend replaced $pin [dict get $func_references $clock]
-  }
-  set text [string map $replaced $text]
-  foreach line [split $func "\n"] {
-    if {[regexp {^# \w+: mean arrival} $line]} {
-      lappend insertion $line
-    }
-  }
-}
-if {[llength $insertion] != [dict size $references] || [dict size $references] == 0} {
-  error "found [dict size $references] reference registers and [llength $insertion] insertion figures"
+foreach clock [lsort [dict keys $references]] {
+  lappend insertion "# $clock: mean arrival at its registers [format %.1f [mean_clock_arrival $clock]] ps,\
+    budgets count from [dict get $references $clock]"
 }
 
 set file [open $::env(VIEWS_SDC) w]
