@@ -1,10 +1,18 @@
 Run full-16: the aging mend laid out
 ====================================
 
-RTL, constraints and flow at 94d3979. The run is ``make signoff`` in a fresh
-clone of 94d3979 with an empty build folder, started at 23:43 (UTC, Dec 25).
-Figures are from the stage logs under ``build/flow/logs/asap7/rpt_tracker``
-and from ``report_checks`` on the stage databases at SS.
+RTL 94d3979. The run is ``make signoff`` in a fresh clone of 94d3979 with an
+empty build folder, started at 23:43 (UTC, Dec 25) and stopped in the tree
+stage at 00:17, when the shift-mode work showed that the tree stage's shift
+hold pass left SE pins short of hold (9e3dacb). The clone was then brought to
+9e3dacb and ``make signoff`` started again at 00:18, from the tree stage on:
+synthesis, the floorplan and placement are 94d3979's. 9e3dacb changes no RTL.
+Its change to ``func.sdc`` adds a pclk input delay to ``scan_en``, which the
+functional constraints hold at 0, so it has no effect before the passes that
+free ``scan_en``; the file's date was set back to the clone's so that make
+kept the placement. Figures are from the stage logs under
+``build/flow/logs/asap7/rpt_tracker`` and from ``report_checks`` on the stage
+databases at SS.
 
 Placement
 ---------
