@@ -54,17 +54,16 @@ $(VIEWS_DIR)/rpt_tracker.lef: $(VIEWS_DB) flow/views_lef.tcl
 	$(call views_run,VIEWS_DB=$(VIEWS_DB) VIEWS_LEF=$@ $(OPENROAD_VIEWS) flow/views_lef.tcl,$(VIEWS_DIR)/logs/lef.log)
 
 # CONSTRAINTS
-# Both modes are written at SS. Shift mode takes its reference registers from the func view (views_constraints.tcl).
+# Both modes are written at SS, each with its own reference registers (views_constraints.tcl).
 $(VIEWS_DIR)/rpt_tracker_func.sdc: $(VIEWS_DIR)/rpt_tracker_ss.spef constraints/func.sdc flow/views_constraints.tcl
 	$(call views_run,VIEWS_DB=$(VIEWS_DB) VIEWS_LIBS="$(call views_libs,SS)" VIEWS_SPEF=$< VIEWS_MODE=func \
 	  VIEWS_MODE_SDC=constraints/func.sdc VIEWS_SDC=$@ $(OPENROAD_VIEWS) flow/views_constraints.tcl, \
 	  $(VIEWS_DIR)/logs/constraints_func.log)
 
-$(VIEWS_DIR)/rpt_tracker_shift.sdc: $(VIEWS_DIR)/rpt_tracker_ss.spef $(VIEWS_DIR)/rpt_tracker_func.sdc \
-  constraints/shift.sdc flow/views_constraints.tcl
+$(VIEWS_DIR)/rpt_tracker_shift.sdc: $(VIEWS_DIR)/rpt_tracker_ss.spef constraints/shift.sdc flow/views_constraints.tcl
 	$(call views_run,VIEWS_DB=$(VIEWS_DB) VIEWS_LIBS="$(call views_libs,SS)" VIEWS_SPEF=$< VIEWS_MODE=shift \
-	  VIEWS_MODE_SDC=constraints/shift.sdc VIEWS_FUNC_SDC=$(VIEWS_DIR)/rpt_tracker_func.sdc VIEWS_SDC=$@ \
-	  $(OPENROAD_VIEWS) flow/views_constraints.tcl,$(VIEWS_DIR)/logs/constraints_shift.log)
+	  VIEWS_MODE_SDC=constraints/shift.sdc VIEWS_SDC=$@ $(OPENROAD_VIEWS) flow/views_constraints.tcl, \
+	  $(VIEWS_DIR)/logs/constraints_shift.log)
 
 # TIMING MODELS
 # The models are written from the functional constraints without port drivers and loads. write_timing_model
