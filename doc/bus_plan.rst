@@ -99,8 +99,8 @@ unit that uses the bus, as written in the RTL.
      - 1
      - M6 71%, M7 18%
      - +492.4 ps (group, copy 3); stage +618.8 ps
-   * - Configuration (AGE_PERIOD)
-     - 32
+   * - Configuration (AGE_PERIOD and its write flag)
+     - 33
      - 4
      - 400
      - 2
@@ -248,7 +248,7 @@ serves) we take the worst setup slack at SS over the segment's endpoints.
      - ``gen_group[g].u_group``
    * - Configuration (AGE_PERIOD)
      - stage1, stage2
-     - ``u_regs.u_core.age_period``, then the first stage
+     - ``u_regs.u_core.age_period`` and ``age_written``, then the first stage
      - First, then second stage of ``gen_group[g].u_age_pipe``
    * - Configuration (AGE_PERIOD)
      - group

@@ -164,7 +164,7 @@ set buses {
     group {gen_group[$copy].u_event_credit_pipe.*} {gen_group[$copy].u_group.*}
   }
   age_period {0 1 2 3} {
-    stage1 {u_regs.u_core.age_period[*]} {gen_group[$copy].u_age_pipe.stage[*]}
+    stage1 {u_regs.u_core.age_period[*] u_regs.u_core.age_written} {gen_group[$copy].u_age_pipe.stage[*]}
     stage2 {gen_group[*].u_age_pipe.stage[*]} {gen_group[$copy].u_age_pipe.out_data[*]}
     group {gen_group[*].u_age_pipe.out_data[*]} {gen_group[$copy].u_group.*}
   }
