@@ -856,8 +856,8 @@ The RTL carries these assertions, which every run checks:
   ``a_ret_slot_free``, ``a_fwd_credit_bound``, ``a_ret_credit_bound``,
   ``a_event_queue_bound``, ``a_event_room``, ``a_evict_seen`` and
   ``a_event_credit_bound``.
-* ``rpt_bank``: ``a_sweep_idle``, ``a_single_issue``, ``a_update_lost`` and
-  ``a_scan_hold``.
+* ``rpt_bank``: ``a_sweep_idle``, ``a_single_issue``, ``a_update_lost``,
+  ``a_scan_hold``, ``a_write_match`` and ``a_scan_match``.
 * The ingress checks buffer overflow and the credit, slot and group hash
   ranges, and the egress checks merge buffer overflow.
 
