@@ -46,3 +46,49 @@ compare to the held-visit flag, as in the previous RTL::
    slack +1.1 ps at placement (ideal clocks)
 
 The address compares for forwarding no longer appear among the worst paths.
+
+Clock tree and global route
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - full-10 (d977452, previous flow)
+     - full-16
+   * - tree stage: setup repair end
+     - not quoted
+     - -23.78 ps, 2,295 endpoints (bank result_event)
+   * - tree stage: functional hold repair end
+     - not quoted
+     - -65.6 ps at ``u_counters.u_stream.dirty[477]/SI`` (26,961 endpoints at the start)
+   * - tree stage: shift hold pass (scan_en free, setup from it left out)
+     - stopped at -37.2 ps at an SE pin
+     - 11,074 endpoints at the start, -20.7 ps at the end (the same SI pin)
+   * - after the tree stage (hook): setup WNS, TNS, hold
+     - -6.94 ps, not quoted, +19.22 ps
+     - -25.56 ps, -9.11 ns, -19.33 ps
+   * - tree stage time
+     - 59 min
+     - 55 min 40 s
+   * - global route: overflow, wire
+     - 0, 1,302,096 um
+     - 0, 1,450,408 um
+   * - global route: setup repair end
+     - not quoted
+     - -13.56 ps, 1,271 endpoints (group ``cross_waits``)
+   * - global route: hold repair (full-16 with scan_en free)
+     - 348 hold buffers
+     - 1,971 hold buffers from 2,324 endpoints under the margin; ends at +27.4 ps
+       (``wd_in[122]`` of a bank macro), 52 min for the stage's repair
+
+The SI pin that the tree stage could not repair is the head of scan chain
+11, where ``scan_in[11]`` meets the first flop of the counter stream. Its
+leaf clock buffer (``clkbuf_leaf_180_clk_regs``, 12 sinks) took 124.7 ps at
+FF on placement estimates, so that flop is clocked late against the mean
+arrival from which the scan port's budget counts. The global route's repair,
+which now frees ``scan_en`` as well, brought hold with ``scan_en`` free back
+above zero on its estimates: +16.3 ps after 470 iterations and +27.4 ps at its
+end. Most of its 1,971 buffers went to scan inputs, which the previous flow
+repaired only in the tree stage, and they cost 52 minutes against the
+previous stage's 27 minutes in all.
