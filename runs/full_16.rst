@@ -92,3 +92,10 @@ above zero on its estimates: +16.3 ps after 470 iterations and +27.4 ps at its
 end. Most of its 1,971 buffers went to scan inputs, which the previous flow
 repaired only in the tree stage, and they cost 52 minutes against the
 previous stage's 27 minutes in all.
+
+Detailed route and after
+------------------------
+
+The route stage started at 02:29 (14 threads, the schedule ``large``). Its
+results, the ECO, the views and the sign-off verdict follow below when they
+are in; until then this run has no routed figure.

@@ -208,3 +208,13 @@ the fast corner with 8 ps. Areas are standard cells plus macros.
      - not run
      - 36,937 (synthesis)
      - `full_14.rst`
+   * - full-16
+     - 94d3979
+     - detailed route started (flow 9e3dacb from the tree stage)
+     - -13.56 (global route, before the ECO)
+     - not measured
+     - +27.4 with scan_en free (global route estimates)
+     - 0
+     - not run
+     - 36,736 (synthesis)
+     - `full_16.rst`
