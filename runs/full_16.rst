@@ -97,5 +97,31 @@ Detailed route and after
 ------------------------
 
 The route stage started at 02:29 (14 threads, the schedule ``large``). Its
-results, the ECO, the views and the sign-off verdict follow below when they
-are in; until then this run has no routed figure.
+steps, from ``ROUTE STEPS`` in ``5_2_route.log``, against run full-13:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - full-13 violations
+     - full-16 violations
+     - full-16 time
+   * - pin access and track assignment
+     -
+     -
+     - 310 s
+   * - 0 (workers of 10 gcells)
+     - 35,859
+     - 41,415
+     - 1,963 s
+   * - 1 (workers of 10 gcells, offset)
+     - 6,723
+     - 6,931
+     - 2,836 s
+   * - 2 (first repair step)
+     - 353
+     - 381
+     - 1,920 s (117 min in all)
+
+The later repair steps, the ECO, the views and the sign-off verdict were still
+to come when this record was last written.
