@@ -121,7 +121,16 @@ steps, from ``ROUTE STEPS`` in ``5_2_route.log``, against run full-13:
    * - 2 (first repair step)
      - 353
      - 381
-     - 1,920 s (117 min in all)
+     - 1,920 s
+   * - 3 to 6 (repair steps)
+     - 64, 29, 14, 14, then 0
+     - 33, 3, 3, 0
+     - 382, 89, 27 and 245 s
 
-The later repair steps, the ECO, the views and the sign-off verdict were still
-to come when this record was last written.
+The router left no violation after 129 min of steps. The stage took
+2 h 10 min 33 s at a peak of 35,582,800 KiB (33.9 GiB, 36.4 GB), against
+2 h 6 min 14 s and 33,358,616 KiB in run full-13: more cells (1,971 hold
+buffers at global route) and 11% more wire. The fill step ended at 04:41.
+
+The ECO, the views and the sign-off verdict were still to come when this
+record was last written.
