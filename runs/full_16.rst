@@ -132,5 +132,26 @@ The router left no violation after 129 min of steps. The stage took
 2 h 6 min 14 s and 33,358,616 KiB in run full-13: more cells (1,971 hold
 buffers at global route) and 11% more wire. The fill step ended at 04:41.
 
-The ECO, the views and the sign-off verdict were still to come when this
-record was last written.
+Timing ECO
+----------
+
+The ECO (``flow/eco.tcl``, mode vt) read the fill database with its own
+extraction at SS and FF:
+
+.. code-block:: text
+
+   ECO before: setup WNS -46.29 ps, TNS -6681.6 ps at slow (SS); hold WNS 10.03 ps at fast (FF), 44.31 ps at slow
+   ECO before: hold WNS with scan_en free 10.03 ps at fast (FF), 44.31 ps at slow
+   ECO port round 1: 169 port registers over the aim of 37.0 ps, 36 clock buffers to SLVT
+   ECO round 1: 1676 endpoints under the 15.11 ps setup margin, 4385 cells to SLVT; setup WNS -2.62 ps
+   ECO round 8: 2 endpoints under the 15.11 ps setup margin, 6 cells to SLVT; setup WNS 15.14 ps
+   ECO after: setup WNS 15.14 ps, TNS 0.0 ps at slow (SS); hold WNS 10.03 ps at fast (FF), 44.50 ps at slow
+
+Eight rounds moved 4,481 data-path cells to their SLVT twins, and the port
+round moved 36 leaf clock buffers of port registers (2,087 port registers
+then from -36.41 to +37.64 ps of the mean clk arrival at SS, bound 41.7 ps).
+Hold with ``scan_en`` free equals func hold, so the SE pins and the scan
+inputs are no longer the worst hold paths after routing.
+
+The views and the sign-off verdict were still to come when this record was
+last written.

@@ -210,11 +210,11 @@ the fast corner with 8 ps. Areas are standard cells plus macros.
      - `full_14.rst`
    * - full-16
      - 94d3979
-     - detailed route started (flow 9e3dacb from the tree stage)
-     - -13.56 (global route, before the ECO)
-     - not measured
-     - +27.4 with scan_en free (global route estimates)
+     - timing ECO (flow 9e3dacb from the tree stage)
+     - +15.14 (ECO, extracted; -46.29 before it)
+     - 0 (ECO)
+     - +10.03 at FF, scan_en free or not (ECO)
      - 0
-     - not run
+     - router 0 violations
      - 36,736 (synthesis)
      - `full_16.rst`
