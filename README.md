@@ -16,7 +16,7 @@ The RTL and the shift-mode constraints changed after release 1.1, and the change
 
 - 8c0c60d mends the aging scanner. A bank with a request every second cycle was never aged, because the scanner read only in a cycle with no request read, no request compare and no update waiting, and a visit that was due when AGE_PERIOD was written still ran afterwards. The scanner now reads in a request's compare cycle too, takes a waiting request update of its bucket through forwarding, and holds its own update in a scan register of each bank; a write of AGE_PERIOD restarts the period and drops a due visit. The interface (Aging) gives the proven read bound and the eviction bound that follows from it; the bank model checks the bound, and `+test=aging_load,aging_off` fails on the earlier RTL. fafcd29 and 94d3979 shorten the bank's compare paths after the first placements (runs full-14 and full-15, `runs/full_14.rst`). The unused `rpt_sync` is removed.
 - fda95c8 and 9e3dacb leave `scan_en` free in shift mode, so that the `scan_en` net to every SE pin is timed. Before them shift mode held `scan_en` at 1: no SE pin had a setup or hold check in either mode, and with the kit's clock-gate arc the flow's timer gave the registers behind a clock gate no clock in shift mode (sign-off's own library mends that arc, so the release's shift-mode figures do cover those registers, but not the `scan_en` net). With `scan_en` free, 39 SE pins near the port missed hold at FF by up to 31.7 ps on a tree database of the previous RTL; the tree stage's shift pass, the global-route repair and the ECO now repair them, with setup from `scan_en` left out, since the core period does not apply to it. The CI constraint check now also asks for an input delay on every input.
-- Run full-16 lays out 94d3979, with the flow of 9e3dacb from the tree stage on (`runs/full_16.rst`). Until a run of the changed design signs off, release 1.1 is the last signed-off state, of the earlier RTL.
+- Run full-16 lays out 94d3979, with the flow of 9e3dacb from the tree stage on (`runs/full_16.rst`). It routed with no violation and its timing ECO ended at +15.14 ps setup at SS and +10.03 ps hold at FF on extracted parasitics, with `scan_en` free or held; its views and sign-off verdict are not in the record yet. Until a run of the changed design signs off, release 1.1 is the last signed-off state, of the earlier RTL.
 
 Closed since run full-6: the gate-level throughput miss (queue depth 8 in d977452), setup at SS (threshold-voltage ECO on the routed database), the router's last marker (a clock net's non-default spacing to a supply pad, taken off by the ECO with the layer's own spacing met), and the port-register spread (the ECO no longer swaps clock buffers).
 
