@@ -153,5 +153,17 @@ then from -36.41 to +37.64 ps of the mean clk arrival at SS, bound 41.7 ps).
 Hold with ``scan_en`` free equals func hold, so the SE pins and the scan
 inputs are no longer the worst hold paths after routing.
 
-The views and the sign-off verdict were still to come when this record was
+Views and sign-off
+------------------
+
+The views were built from the ECO's database by the same ``make signoff``
+(04:54 to 05:03). Its own sign-off run was stopped as it started, and
+``make views-update`` took the views into the project (4598a1b), so that
+sign-off's ``rebuilt`` check compares against them. ``signoff run
+signoff/rpt_tracker.toml -j 10 --record --out build/signoff`` then started
+at 05:03 in the run's clone, on those views; the own checks of the same
+``make signoff`` ran beside it. The verdict was not in when this record was
 last written.
+
+.. image:: img/full_16_final.png
+   :alt: Final layout of run full-16
