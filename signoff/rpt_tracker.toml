@@ -41,14 +41,14 @@ reason = "handshake levels: configuration request, core ready and armed into pcl
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_core_reset.first_stage"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "asynchronous core reset, asserted at once and released through the clk reset synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["presetn"]
 to = ["u_apb_reset.first_stage"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "asynchronous APB reset, asserted at once and released through the pclk reset synchronizer"
 
 [[crossing]]
