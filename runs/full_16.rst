@@ -162,8 +162,25 @@ The views were built from the ECO's database by the same ``make signoff``
 sign-off's ``rebuilt`` check compares against them. ``signoff run
 signoff/rpt_tracker.toml -j 10 --record --out build/signoff`` then started
 at 05:03 in the run's clone, on those views; the own checks of the same
-``make signoff`` ran beside it. The verdict was not in when this record was
-last written.
+``make signoff`` ran beside it. By 05:21 these checks had ended:
+
+.. code-block:: text
+
+   PASS  rebuilt      3 of 3 items passed
+   PASS  size, design, bench, placement, structure, coverage, grid, equiv
+   PASS  macros       11 of 11 items passed
+   PASS  lvs          7 of 7 items passed
+   FAIL  crossings    8 of 9 items passed
+         fail unlisted/shift: 2 crossings with no [[crossing]] entry: presetn (asynchronous)
+         to u_apb_reset.first_stage (pclk), rst_n (asynchronous) to u_core_reset.first_stage (clk)
+   PASS  gatesim      24 of 24 items passed
+
+The two reset crossings were listed for func mode only. With ``scan_en`` no
+longer held at 1 the crossing check finds them in shift mode as well, and
+e960c36 lists them for both modes. The run therefore cannot give SIGNOFF
+PASS; sign-off must run again on this database with e960c36's configuration.
+The slack, clocks, power, drop, DRC and routing checks had not ended when
+this record was last written.
 
 .. image:: img/full_16_final.png
    :alt: Final layout of run full-16
