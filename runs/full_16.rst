@@ -179,8 +179,11 @@ The two reset crossings were listed for func mode only. With ``scan_en`` no
 longer held at 1 the crossing check finds them in shift mode as well, and
 e960c36 lists them for both modes. The run therefore cannot give SIGNOFF
 PASS; sign-off must run again on this database with e960c36's configuration.
-The slack, clocks, power, drop, DRC and routing checks had not ended when
-this record was last written.
+By 05:28 these had passed as well: electrical (13 of 13), parasitics (3 of
+3), slack (36 of 36, both modes at every corner, shift mode with ``scan_en``
+free), corners (11 of 11) and rtl (7 of 7). Clocks, power, drop, DRC,
+routing and the record had not ended when this record was last written, and
+``runs/signoff.csv`` is not updated from this run.
 
 .. image:: img/full_16_final.png
    :alt: Final layout of run full-16
