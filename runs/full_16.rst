@@ -181,8 +181,9 @@ e960c36 lists them for both modes. The run therefore cannot give SIGNOFF
 PASS; sign-off must run again on this database with e960c36's configuration.
 By 05:28 these had passed as well: electrical (13 of 13), parasitics (3 of
 3), slack (36 of 36, both modes at every corner, shift mode with ``scan_en``
-free), corners (11 of 11) and rtl (7 of 7). Clocks, power, drop, DRC,
-routing and the record had not ended when this record was last written, and
+free), corners (11 of 11), rtl (7 of 7), power (4 of 4), mutants (2 of 2)
+and drc (3 of 3) by 05:32. The remaining checks and the record had not ended
+when this record was last written, and
 ``runs/signoff.csv`` is not updated from this run.
 
 .. image:: img/full_16_final.png
